@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x128.v : behavioral model of the platform SRAM
+// ============================================================================
+
+// The platform's own model ORs write data into the stored word. This model
+// stores the write data as it is, as a write to an SRAM does.
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
