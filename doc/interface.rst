@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and behaviour at the top level
 .. ============================================================================
 
-=====================================
+======================================
 Donnerpass-DBC interface specification
-=====================================
+======================================
 
 Donnerpass-DBC clusters one radar frame of up to 1,024 detections with
 DBSCAN. Detections arrive on a 64-bit AXI4-Stream, one 16-bit cluster label per
@@ -95,12 +95,21 @@ Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
 - A frame or BIST result that the core reports while the fabric domain is in
   reset is delivered to the registers after release, with its interrupt
   status bit.
+- A result whose transfer to the registers is in progress when the fabric
+  reset is asserted is either delivered after release or cleared with the
+  other registers.
+- An apply that is pending when the fabric reset is asserted either
+  completes or is abandoned. The core then holds the set it held before or
+  the set being applied, each whole, and never a cleared or mixed set. The
+  outcome is settled before the release, and ``STATUS.APPLY_PENDING`` reads 0
+  after it.
 
 2 Ports
 =======
 
 The ports are listed below by interface. Input and output delays are counted
-from the mean clock arrival at the port registers.
+from the mean clock arrival at the port registers, and their budgets follow
+the port list.
 
 .. table:: Top-level ports
 
@@ -139,6 +148,27 @@ from the mean clock arrival at the port registers.
    ``scan_in``            in   43     shift     scan chain inputs
    ``scan_out``           out  43     shift     scan chain outputs
    =====================  ===  =====  ========  ============================================
+
+The external delay budgets are given below. Each budget applies to the input
+delay and to the output delay of its ports, in the ``func`` and ``bist``
+modes unless stated.
+
+.. table:: Port delay budgets
+
+   ================================================  =======  =================
+   Ports                                             Clock    External delay
+   ================================================  =======  =================
+   ``s_axis_*``                                      core     400 ps
+   ``m_axis_*``                                      core     500 ps
+   ``hsel`` to ``hresp`` (AHB-Lite)                  fabric   1,375 ps
+   ``irq``                                           fabric   500 ps
+   ``bist_start``, ``bist_done``, ``bist_fail``      core     500 ps
+   every other port                                  its own  50% of the period
+   every port, ``shift`` mode                        shift    40% of 10 ns
+   ================================================  =======  =================
+
+The reset inputs and the paths between the two clocks are bounded by a
+maximum delay of 1.0 ns instead of a budget.
 
 2.1 Detection stream
 --------------------
@@ -204,12 +234,14 @@ completed.
 
 ``bist_mode`` is static. While it is 1 the engine takes no frame
 (``s_axis_tready`` is 0), and a rising edge on ``bist_start`` starts a March
-C- run over all 41 macros. ``bist_mode`` may change only while the engine is
-idle. ``bist_done`` falls at the start of a run and rises when it has ended,
-within 16,000 core cycles of the rising edge on ``bist_start``. It then stays
-1 until the next run or a core reset. ``bist_fail`` is valid while
-``bist_done`` is 1, and is 1 when any macro failed. The per-macro results are
-read in ``BIST_RESULT0`` and ``BIST_RESULT1``.
+C- run over all 41 macros. ``bist_start`` is ignored while ``bist_mode`` is 0,
+and it must not rise again before ``bist_done`` has risen. ``bist_mode`` may
+change only while the engine is idle. ``bist_done`` falls at the start of a
+run and rises when it has ended, within 16,000 core cycles of the rising edge
+on ``bist_start``. It then stays 1 until the next run or a core reset.
+``bist_fail`` is valid while ``bist_done`` is 1, and is 1 when any macro
+failed. The per-macro results are read in ``BIST_RESULT0`` and
+``BIST_RESULT1``.
 
 2.5 Scan
 --------
@@ -282,9 +314,13 @@ The fields are given below.
 
 The frame counters and ``FRAME_DONE`` are written when a frame's last label
 has been accepted on ``m_axis``, and reach the registers within 12 fabric
-cycles. ``MATRIX_CYCLES`` counts the core cycles from the cycle after the
-frame's last accepted input beat up to and including the cycle in which the
-last column of the last pass leaves the top. ``EXPANSION_CYCLES`` counts the
+cycles. ``OVERFLOW`` is set no later than the ``FRAME_DONE`` of the same
+frame. ``BIST_DONE``, ``BIST_STATUS`` and the fail bits reach the registers
+within 12 fabric cycles of the rise of ``bist_done``.
+
+``MATRIX_CYCLES`` counts the core cycles from the cycle after the frame's
+last accepted input beat up to and including the cycle in which the last
+column of the last pass leaves the top. ``EXPANSION_CYCLES`` counts the
 core cycles from then until the first label of the frame is presented on
 ``m_axis``.
 
