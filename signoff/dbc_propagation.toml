@@ -1,0 +1,64 @@
+# ============================================================================
+# dbc_propagation.toml : propagation partition sign-off configuration
+# ============================================================================
+
+include = "signoff/dbc_propagation.limits.toml"
+design  = "designs/dbc_propagation.json"
+
+[files]
+synth = "build/dbc_propagation/1_synth.v"
+odb   = "build/dbc_propagation/6_final.odb"
+gds   = "build/dbc_propagation/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dbc_propagation.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dbc_propagation.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/dbc_propagation.bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Frontier and status nets of the far tiles pass over the near tiles, so
+# the partition keeps 30% of the period on them.
+[[timing.port]]
+name       = ["frontier_*", "tile_*"]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+# Every other port keeps 40% inside the partition.
+[[timing.port]]
+name       = "*"
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces flops by scan flops and stitches the chains, and the RTL ties scan_out low"

@@ -1,0 +1,108 @@
+# ============================================================================
+# dbc_top.toml : top-level sign-off configuration
+# ============================================================================
+
+include = "signoff/dbc_top.limits.toml"
+design  = "designs/dbc_top.json"
+
+[files]
+synth = "build/dbc_top/1_synth.v"
+odb   = "build/dbc_top/6_final.odb"
+gds   = "build/dbc_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dbc_top.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/dbc_top.bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# SRAMs of the top and, through the partitions, of every level
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# Hardened partitions, timed by their own views at each corner
+[[macro]]
+name = "dbc_tile"
+lef  = "build/dbc_tile/dbc_tile.lef"
+gds  = "build/dbc_tile/6_final.gds"
+lib  = { SS = "build/dbc_tile/dbc_tile_SS.lib", TT = "build/dbc_tile/dbc_tile_TT.lib", FF = "build/dbc_tile/dbc_tile_FF.lib" }
+
+[[macro]]
+name = "dbc_propagation"
+lef  = "build/dbc_propagation/dbc_propagation.lef"
+gds  = "build/dbc_propagation/6_final.gds"
+lib  = { SS = "build/dbc_propagation/dbc_propagation_SS.lib", TT = "build/dbc_propagation/dbc_propagation_TT.lib", FF = "build/dbc_propagation/dbc_propagation_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds the synchronizer clears inactive, so neither reset reaches a register while chains shift"
+
+# Configuration apply, fabric to core and back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apply_request", "u_regs.u_apply.ack"]
+reason = "four-phase request and acknowledge of the apply, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_epsilon", "u_regs.held_weights", "u_regs.held_min_neighbors"]
+reason = "held set, frozen while the apply is pending and copied into the core shadow on the synchronized request"
+
+# Status and counters, core to fabric and back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_status.request", "u_regs.status_ack", "u_frame_control.stat_busy"]
+reason = "four-phase request and acknowledge of the status transfer, and the busy level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_status.held_*"]
+reason = "held status and counters, stable while the request is high and loaded in the fabric on the synchronized request"
+
+# Static test controls
+[[crossing]]
+scheme = "static"
+from   = ["bist_mode", "test_mode", "scan_en"]
+reason = "held for a whole mode by the tester, and changed only while the engine is idle"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces flops by scan flops and stitches the chains, and the RTL ties the top's own scan_out bits low"
