@@ -1,5 +1,5 @@
 # ============================================================================
-# dbc_propagation.common.tcl : propagation constraints shared by every mode
+# dbc_propagation.common.tcl : propagation constraints common to every mode
 # ============================================================================
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# dbc_tile.common.tcl : distance tile constraints shared by every mode
+# dbc_tile.common.tcl : distance tile constraints common to every mode
 # ============================================================================
 
 # ----------------------------------------------------------------------------

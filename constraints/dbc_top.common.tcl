@@ -1,5 +1,5 @@
 # ============================================================================
-# dbc_top.common.tcl : top-level constraints shared by every mode
+# dbc_top.common.tcl : top-level constraints common to every mode
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -23,9 +23,10 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The detection list SRAMs have a typical view only, so they carry 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAMs have a typical view only, so they carry 10%. The 256x128 slices
+# are timed here when the partitions are read flat.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -47,24 +48,24 @@ proc budget {outside delay inputs outputs} {
   }
 }
 
+# Functional budgets (ps)
+set detection_budget 400
+set label_budget     500
+set bist_budget      500
+set core_budget      [expr {0.5 * $core_period}]
+set ahb_budget       1375
+set irq_budget       500
+set fabric_budget    [expr {0.5 * $fabric_period}]
+
 # Scan shift runs both clocks at 10 ns, and every port then gets 40% of its
 # clock in place of its functional budget.
 if {$constraint_mode eq "shift"} {
-  set detection_budget [expr {0.4 * $core_period}]
-  set label_budget     [expr {0.4 * $core_period}]
-  set bist_budget      [expr {0.4 * $core_period}]
-  set core_budget      [expr {0.4 * $core_period}]
-  set ahb_budget       [expr {0.4 * $fabric_period}]
-  set irq_budget       [expr {0.4 * $fabric_period}]
-  set fabric_budget    [expr {0.4 * $fabric_period}]
-} else {
-  set detection_budget 400
-  set label_budget     500
-  set bist_budget      500
-  set core_budget      [expr {0.5 * $core_period}]
-  set ahb_budget       1375
-  set irq_budget       500
-  set fabric_budget    [expr {0.5 * $fabric_period}]
+  foreach name {detection label bist core} {
+    set ${name}_budget [expr {0.4 * $core_period}]
+  }
+  foreach name {ahb irq fabric} {
+    set ${name}_budget [expr {0.4 * $fabric_period}]
+  }
 }
 
 # Detection stream

@@ -108,7 +108,7 @@ holds its outputs for 20 ps after its own mean edge, beyond the 8 ps hold
 uncertainty that each run charges. A boundary path therefore holds in flat
 timing while the capturing partition's mean arrival is at most 20 ps later
 than the launching partition's. The uncertainty, charged in both runs and
-once in flat timing, covers the derate on the unshared trunk at the FF
+once in flat timing, covers the derate on the separate trunk branches at the FF
 corner.
 
 2.4 Scan shift
@@ -226,7 +226,7 @@ by vias and form the top's supply pins.
 
 Static drop along the path from a top supply pin to a partition cell is the
 sum of the top's drop and the partition's own, so the 3% limit per rail is
-shared out between the levels as follows.
+divided between the levels as follows.
 
 .. table:: Static IR-drop share at SS (0.63 V)
 

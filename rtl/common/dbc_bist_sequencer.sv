@@ -90,7 +90,7 @@ module dbc_bist_sequencer #(
   // Collar drive
   // ==========================================================================
 
-  logic issue_last;
+  logic last_presented;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -99,14 +99,14 @@ module dbc_bist_sequencer #(
       bist_address      <= 8'd0;
       bist_write_value  <= 1'b0;
       bist_clear        <= 1'b0;
-      issue_last        <= 1'b0;
+      last_presented    <= 1'b0;
     end else begin
       bist_chip_enable  <= running & ~start;
       bist_write_enable <= running & ~start & ~op_read;
       bist_address      <= address;
       bist_write_value  <= op_value;
       bist_clear        <= start;
-      issue_last        <= running & ~start & last_of_run;
+      last_presented    <= running & ~start & last_of_run;
     end
   end
 
@@ -136,7 +136,7 @@ module dbc_bist_sequencer #(
       expect_delayed    <= bist_write_value;
       bist_check        <= read_delayed & ~start;
       bist_expect_value <= expect_delayed;
-      last_delayed      <= issue_last & ~start;
+      last_delayed      <= last_presented & ~start;
       last_check        <= last_delayed & ~start;
       last_settled      <= last_check & ~start;
     end

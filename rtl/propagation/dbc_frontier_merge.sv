@@ -10,14 +10,12 @@ module dbc_frontier_merge (
   input  logic          clear,
   input  logic [10:0]   count,
   input  logic          vector_enable,
-  input  logic          core_enable,
+  input  logic [3:0]    core_load,
 
   input  logic [1023:0] chain0_data,
   input  logic          chain0_row,
-  input  logic          chain0_core,
   input  logic [1023:0] chain1_data,
   input  logic          chain1_row,
-  input  logic          chain1_core,
 
   input  logic          seed_inject,
   input  logic [9:0]    seed_index,
@@ -36,9 +34,9 @@ module dbc_frontier_merge (
   // Clock gates
   // ==========================================================================
 
-  logic reset;
-  logic vector_clk;
-  logic core_vector_clk;
+  logic       reset;
+  logic       vector_clk;
+  logic [3:0] core_clk_gated;
 
   assign reset = ~core_rst_n;
 
@@ -49,12 +47,15 @@ module dbc_frontier_merge (
     .gated_clk   (vector_clk)
   );
 
-  dbc_clock_gate u_core_gate (
-    .clk         (core_clk),
-    .enable      (core_enable | clear | reset),
-    .test_enable (scan_en),
-    .gated_clk   (core_vector_clk)
-  );
+  // One gate for each tile's core flags, opened only by that tile's core word
+  for (genvar tile = 0; tile < 4; tile++) begin : g_core_gate
+    dbc_clock_gate u_core_gate (
+      .clk         (core_clk),
+      .enable      (core_load[tile]),
+      .test_enable (scan_en),
+      .gated_clk   (core_clk_gated[tile])
+    );
+  end
 
   // ==========================================================================
   // Decoders
@@ -155,12 +156,20 @@ module dbc_frontier_merge (
   // Core vector
   // ==========================================================================
 
-  always_ff @(posedge core_vector_clk) begin
-    if (clear || reset) begin
-      core <= '0;
-    end else begin
-      core <= core | (chain0_data & {1024{chain0_core}}) | (chain1_data & {1024{chain1_core}});
+  // A core word carries every flag of its tile, so each slice is loaded
+  // whole and needs no clear.
+  logic [1023:0] core_word;
+
+  assign core_word = {chain1_data[1023:512], chain0_data[511:0]};
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_core_slice
+    logic [255:0] flags;
+
+    always_ff @(posedge core_clk_gated[tile]) begin
+      flags <= core_word[256*tile +: 256];
     end
+
+    assign core[256*tile +: 256] = flags;
   end
 
 endmodule

@@ -17,24 +17,23 @@ module dbc_outstanding_rows (
   // Stage 1: count each group of 32
   // ==========================================================================
 
+  // Sums are written as one addition of single bits, so that synthesis
+  // builds a carry-save tree instead of a chain of adders.
   logic [5:0] group_sum [16];
   logic [5:0] group_sum_q [16];
   logic       group_valid_q;
 
-  for (genvar group = 0; group < 16; group++) begin : g_group
-    logic [5:0] node_sum [63:1];
-
-    for (genvar leaf = 0; leaf < 32; leaf++) begin : g_leaf
-      assign node_sum[32 + leaf] = {5'd0, frontier_bits[32*group + leaf]};
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_sum[group] = '0;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        group_sum[group] = group_sum[group] + 6'(frontier_bits[32*group + bit_index]);
+      end
     end
+  end
 
-    for (genvar node = 1; node < 32; node++) begin : g_node
-      assign node_sum[node] = node_sum[2*node] + node_sum[2*node + 1];
-    end
-
-    assign group_sum[group] = node_sum[1];
-
-    always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk) begin
+    for (int group = 0; group < 16; group++) begin
       group_sum_q[group] <= group_sum[group];
     end
   end
@@ -43,29 +42,28 @@ module dbc_outstanding_rows (
   // Stage 2: add the groups
   // ==========================================================================
 
-  logic [9:0] total_sum [31:1];
+  logic [9:0] total;
   logic [9:0] total_q;
   logic       total_valid_q;
 
-  for (genvar leaf = 0; leaf < 16; leaf++) begin : g_total_leaf
-    assign total_sum[16 + leaf] = {4'd0, group_sum_q[leaf]};
-  end
-
-  for (genvar node = 1; node < 16; node++) begin : g_total_node
-    assign total_sum[node] = total_sum[2*node] + total_sum[2*node + 1];
+  always_comb begin
+    total = '0;
+    for (int group = 0; group < 16; group++) begin
+      total = total + 10'(group_sum_q[group]);
+    end
   end
 
   always_ff @(posedge core_clk) begin
-    total_q <= total_sum[1];
+    total_q <= total;
   end
 
   // ==========================================================================
   // Outstanding count
   // ==========================================================================
 
-  // The count is raised one cycle after stage 2 and never before the rows
-  // return, because a row needs at least nine cycles from the frontier
-  // register back to the chain input register.
+  // The count is raised three edges after the frontier register loads. The
+  // first row of that frontier reaches the chain input register six edges
+  // after it at the earliest (near tile), so the count never runs below zero.
   logic [9:0] count;
 
   always_ff @(posedge core_clk) begin

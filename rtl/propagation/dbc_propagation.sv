@@ -112,6 +112,7 @@ module dbc_propagation (
   logic [1:0] chain1_rows;
   logic [1:0] arrivals0;
   logic [1:0] arrivals1;
+  logic [3:0] core_load;
   logic [2:0] core_arrivals;
 
   assign chain0_row    = (state == STATE_EXPAND) & ~chain0_type_q & (chain0_valid_q != 2'b00);
@@ -122,6 +123,8 @@ module dbc_propagation (
   assign chain1_rows   = {1'b0, chain1_valid_q[0]} + {1'b0, chain1_valid_q[1]};
   assign arrivals0     = chain0_row ? chain0_rows : 2'd0;
   assign arrivals1     = chain1_row ? chain1_rows : 2'd0;
+  // The far tiles (0 and 3) use valid bit 1 of their chain.
+  assign core_load     = {chain1_core & chain1_valid_q[1], chain1_core & chain1_valid_q[0], chain0_core & chain0_valid_q[0], chain0_core & chain0_valid_q[1]};
   assign core_arrivals = (chain0_core ? {1'b0, chain0_rows} : 3'd0) + (chain1_core ? {1'b0, chain1_rows} : 3'd0);
 
   // Cluster completion
@@ -229,13 +232,11 @@ module dbc_propagation (
     .clear               (frame_start_q),
     .count               (count_q),
     .vector_enable       (vector_enable),
-    .core_enable         (state == STATE_CORE_WAIT),
+    .core_load           (core_load),
     .chain0_data         (chain0_data_q),
     .chain0_row          (chain0_row),
-    .chain0_core         (chain0_core),
     .chain1_data         (chain1_data_q),
     .chain1_row          (chain1_row),
-    .chain1_core         (chain1_core),
     .seed_inject         (state == STATE_SEED),
     .seed_index          (seed_index),
     .member_clear        (member_clear),

@@ -129,8 +129,8 @@ module dbc_tile #(
   // Frame configuration
   // ==========================================================================
 
-  // The configuration inputs are stable from START on, so they are taken one
-  // cycle after START reaches the input register.
+  // The configuration inputs hold from START on, so they are sampled while
+  // START sits in the broadcast input register.
   logic        config_clk;
   logic [25:0] epsilon;
   logic [31:0] weights;

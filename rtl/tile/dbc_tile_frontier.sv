@@ -39,12 +39,28 @@ module dbc_tile_frontier (
   // Lowest pending row
   // ==========================================================================
 
+  // Inclusive prefix OR of 16 bits in four levels
+  function automatic logic [15:0] sklansky_or(input logic [15:0] bits);
+    logic [15:0] level;
+    level = bits;
+    for (int stage = 0; stage < 4; stage++) begin
+      for (int position = 0; position < 16; position++) begin
+        if (position[stage]) begin
+          level[position] = level[position] | level[((position >> stage) << stage) - 1];
+        end
+      end
+    end
+    return level;
+  endfunction
+
   // Sixteen groups of sixteen: the lowest group with a pending bit and the
   // lowest bit of every group are found side by side, so the selected bit is
-  // cleared in the same cycle and is never read twice.
+  // cleared in the same cycle and is never read twice. The prefix ORs are
+  // spelled out as trees, because a chained form misses the cycle.
   logic [255:0] pending;
   logic [15:0]  group_any;
-  logic [15:0]  group_first;
+  logic [15:0]  group_below;
+  logic [255:0] bit_below;
   logic [255:0] bit_first;
   logic [3:0]   local_index [16];
   logic [255:0] taken;
@@ -52,24 +68,15 @@ module dbc_tile_frontier (
 
   for (genvar group = 0; group < 16; group++) begin : g_group
     logic [15:0] bits;
+    logic [15:0] prefix;
 
     assign bits             = pending[16*group +: 16];
-    assign group_any[group] = |bits;
+    assign prefix           = sklansky_or(bits);
+    assign group_any[group] = prefix[15];
 
-    if (group == 0) begin : g_lowest
-      assign group_first[group] = group_any[group];
-    end else begin : g_higher
-      assign group_first[group] = group_any[group] & ~(|group_any[group-1:0]);
-    end
-
-    for (genvar position = 0; position < 16; position++) begin : g_bit
-      if (position == 0) begin : g_lowest
-        assign bit_first[16*group + position] = bits[position];
-      end else begin : g_higher
-        assign bit_first[16*group + position] = bits[position] & ~(|bits[position-1:0]);
-      end
-      assign taken[16*group + position] = bit_first[16*group + position] & group_first[group];
-    end
+    assign bit_below[16*group +: 16] = {prefix[14:0], 1'b0};
+    assign bit_first[16*group +: 16] = bits & ~bit_below[16*group +: 16];
+    assign taken[16*group +: 16]     = bit_first[16*group +: 16] & {16{~group_below[group]}};
 
     always_comb begin
       local_index[group] = '0;
@@ -81,14 +88,18 @@ module dbc_tile_frontier (
     end
   end
 
-  assign pending_any = |group_any;
+  logic [15:0] group_prefix;
+
+  assign group_prefix = sklansky_or(group_any);
+  assign group_below  = {group_prefix[14:0], 1'b0};
+  assign pending_any  = group_prefix[15];
 
   logic [7:0] selected_index;
 
   always_comb begin
     selected_index = '0;
     for (int group = 0; group < 16; group++) begin
-      if (group_first[group]) begin
+      if (group_any[group] && !group_below[group]) begin
         selected_index = selected_index | {4'(group), local_index[group]};
       end
     end

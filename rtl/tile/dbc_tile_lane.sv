@@ -49,6 +49,61 @@ module dbc_tile_lane #(
   localparam int PASS_BITS = 8 - LANE_BITS;
 
   // ==========================================================================
+  // Carry-save arithmetic
+  // ==========================================================================
+
+  // The products and the distance sum are reduced by explicit carry-save
+  // trees, so that only one carry-propagate adder ends each stage.
+  function automatic logic [1:0][27:0] carry_save(input logic [27:0] first, input logic [27:0] second, input logic [27:0] third);
+    logic [27:0] majority;
+    majority      = (first & second) | (first & third) | (second & third);
+    carry_save[0] = first ^ second ^ third;
+    carry_save[1] = {majority[26:0], 1'b0};
+  endfunction
+
+  // Eight rows to two in four levels
+  function automatic logic [1:0][27:0] reduce_eight(input logic [7:0][27:0] rows);
+    logic [1:0][27:0] level_a;
+    logic [1:0][27:0] level_b;
+    logic [1:0][27:0] level_c;
+    logic [1:0][27:0] level_d;
+    logic [1:0][27:0] level_e;
+    level_a      = carry_save(rows[0], rows[1], rows[2]);
+    level_b      = carry_save(rows[3], rows[4], rows[5]);
+    level_c      = carry_save(level_a[0], level_a[1], level_b[0]);
+    level_d      = carry_save(level_b[1], rows[6], rows[7]);
+    level_e      = carry_save(level_c[0], level_c[1], level_d[0]);
+    reduce_eight = carry_save(level_e[0], level_e[1], level_d[1]);
+  endfunction
+
+  // Square of a byte: the diagonal terms in one row and each cross term
+  // a[i] a[j] (i < j) once at double weight
+  function automatic logic [15:0] square(input logic [7:0] value);
+    logic [7:0][27:0] rows;
+    logic [1:0][27:0] reduced;
+    rows = '0;
+    for (int i = 0; i < 8; i++) begin
+      rows[0][2*i] = value[i];
+      for (int j = i + 1; j < 8; j++) begin
+        rows[i+1][i+j+1] = value[i] & value[j];
+      end
+    end
+    reduced = reduce_eight(rows);
+    square  = 16'(reduced[0] + reduced[1]);
+  endfunction
+
+  // Weight times square, one row for each weight bit
+  function automatic logic [23:0] weigh(input logic [7:0] weight, input logic [15:0] value);
+    logic [7:0][27:0] rows;
+    logic [1:0][27:0] reduced;
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = weight[i] ? 28'(value) << i : 28'd0;
+    end
+    reduced = reduce_eight(rows);
+    weigh   = 24'(reduced[0] + reduced[1]);
+  endfunction
+
+  // ==========================================================================
   // Clock gates
   // ==========================================================================
 
@@ -196,7 +251,7 @@ module dbc_tile_lane #(
   always_ff @(posedge lane_clk) begin
     stage2_index <= stage1_index;
     for (int axis = 0; axis < 4; axis++) begin
-      stage2_square[axis] <= stage1_saturated[axis] * stage1_saturated[axis];
+      stage2_square[axis] <= square(stage1_saturated[axis]);
     end
   end
 
@@ -225,7 +280,7 @@ module dbc_tile_lane #(
   always_ff @(posedge lane_clk) begin
     stage3_index <= stage2_index;
     for (int axis = 0; axis < 4; axis++) begin
-      stage3_product[axis] <= weights[8*axis +: 8] * stage2_square[axis];
+      stage3_product[axis] <= weigh(weights[8*axis +: 8], stage2_square[axis]);
     end
   end
 
@@ -233,9 +288,18 @@ module dbc_tile_lane #(
   // Stage 4: distance against epsilon
   // ==========================================================================
 
-  logic [25:0] distance;
+  // The sum of the four products less EPSILON less one is negative exactly
+  // when the distance is within EPSILON. Adding the inverted EPSILON as a
+  // fifth row leaves one adder, of which only the sign is used.
+  logic [1:0][27:0] sum_first;
+  logic [1:0][27:0] sum_second;
+  logic [1:0][27:0] sum_third;
+  logic [27:0]      margin;
 
-  assign distance = 26'(stage3_product[0]) + 26'(stage3_product[1]) + 26'(stage3_product[2]) + 26'(stage3_product[3]);
+  assign sum_first  = carry_save(28'(stage3_product[0]), 28'(stage3_product[1]), 28'(stage3_product[2]));
+  assign sum_second = carry_save(28'(stage3_product[3]), ~28'(epsilon), sum_first[0]);
+  assign sum_third  = carry_save(sum_first[1], sum_second[0], sum_second[1]);
+  assign margin     = sum_third[0] + sum_third[1];
 
   logic       stage4_valid;
   logic       stage4_first;
@@ -257,7 +321,7 @@ module dbc_tile_lane #(
 
   always_ff @(posedge lane_clk) begin
     stage4_index    <= stage3_index;
-    stage4_adjacent <= distance <= epsilon;
+    stage4_adjacent <= margin[27];
   end
 
   // ==========================================================================

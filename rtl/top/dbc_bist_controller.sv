@@ -154,7 +154,11 @@ module dbc_bist_controller #(
         end
         BIST_COLLECT: begin
           session <= session + 2'd1;
-          state   <= (session == 2'd3) ? BIST_FINISH : BIST_LAUNCH;
+          if (session == 2'd3) begin
+            state <= BIST_FINISH;
+          end else begin
+            state <= BIST_LAUNCH;
+          end
         end
         default: begin
           state <= BIST_IDLE;
@@ -189,8 +193,8 @@ module dbc_bist_controller #(
   // Result collection
   // ==========================================================================
 
-  // A session that overruns its limit marks all of its macros failed, so
-  // that a run always ends within the specified time.
+  // A session that overruns SESSION_LIMIT cycles marks all of its macros
+  // failed. Four sessions at the limit still end within 16,000 cycles.
   logic [40:0] result;
   logic        collect;
 

@@ -82,6 +82,8 @@ module dbc_broadcast (
   // ==========================================================================
 
   // One copy runs west and one east, halfway to the far tiles' south pins.
+  // The copies carry keep attributes, because synthesis would otherwise
+  // merge them into one register and undo the placement.
   logic [1:0]       side_valid;
   logic [1:0][1:0]  side_op;
   logic [1:0]       side_first;
@@ -94,7 +96,7 @@ module dbc_broadcast (
   logic [1:0][10:0] side_count;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         side_valid[side] <= 1'b0;
       end else begin
@@ -102,7 +104,7 @@ module dbc_broadcast (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       side_op[side]            <= source_op;
       side_first[side]         <= source_first;
       side_last[side]          <= source_last;
@@ -120,10 +122,11 @@ module dbc_broadcast (
   // ==========================================================================
 
   // Tiles 0 and 1 are fed from the west copy, tiles 2 and 3 from the east.
+  // Each copy sits at its tile's south pins.
   for (genvar tile = 0; tile < 4; tile++) begin : g_tile
     localparam int SIDE = tile / 2;
 
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         bcast_valid[tile] <= 1'b0;
       end else begin
@@ -131,7 +134,7 @@ module dbc_broadcast (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       bcast_op[tile]          <= side_op[SIDE];
       bcast_first[tile]       <= side_first[SIDE];
       bcast_last[tile]        <= side_last[SIDE];
@@ -167,7 +170,7 @@ module dbc_broadcast (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     middle_count      <= frame_count;
     frame_start_count <= middle_count;
   end

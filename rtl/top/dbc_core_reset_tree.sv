@@ -13,11 +13,20 @@ module dbc_core_reset_tree (
 
   // Tree stage
   // One flop for each partition and one for the top, all at the same depth,
-  // so that every level leaves reset on the same edge.
-  always_ff @(posedge core_clk) begin
-    tile_rst_n        <= {4{sync_rst_n}};
+  // so that every level leaves reset on the same edge. The keep attribute
+  // stops synthesis from merging the flops, which are placed apart.
+  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
+    (* keep *) always_ff @(posedge core_clk) begin
+      tile_rst_n[tile] <= sync_rst_n;
+    end
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
     propagation_rst_n <= sync_rst_n;
-    top_rst_n         <= sync_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    top_rst_n <= sync_rst_n;
   end
 
   // Port release

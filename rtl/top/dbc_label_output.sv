@@ -28,18 +28,14 @@ module dbc_label_output #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  typedef struct packed {
-    logic        last;
-    logic [9:0]  index;
-    logic [15:0] value;
-  } label_entry_t;
-
   // ==========================================================================
   // Input register
   // ==========================================================================
 
-  logic         arrival_valid;
-  label_entry_t arrival;
+  logic        arrival_valid;
+  logic        arrival_last;
+  logic [9:0]  arrival_index;
+  logic [15:0] arrival_value;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -50,9 +46,9 @@ module dbc_label_output #(
   end
 
   always_ff @(posedge core_clk) begin
-    arrival.last  <= label_last;
-    arrival.index <= label_index;
-    arrival.value <= label_value;
+    arrival_last  <= label_last;
+    arrival_index <= label_index;
+    arrival_value <= label_value;
   end
 
   // Largest label of the frame, which is its cluster count
@@ -61,8 +57,8 @@ module dbc_label_output #(
       label_max <= 16'd0;
     end else if (frame_begin) begin
       label_max <= 16'd0;
-    end else if (arrival_valid & (arrival.value > label_max)) begin
-      label_max <= arrival.value;
+    end else if (arrival_valid & (arrival_value > label_max)) begin
+      label_max <= arrival_value;
     end
   end
 
@@ -72,13 +68,15 @@ module dbc_label_output #(
 
   // The propagation partition sends a label only against a credit, and it
   // holds DEPTH credits, so a write never finds the FIFO full.
-  label_entry_t              entries [DEPTH];
+  logic [26:0]               entries [DEPTH];
   logic [POINTER_BITS-1:0]   write_pointer;
   logic [POINTER_BITS-1:0]   read_pointer;
   logic [POINTER_BITS:0]     fill;
   logic                      fifo_empty;
   logic                      output_valid;
-  label_entry_t              output_entry;
+  logic                      output_last;
+  logic [9:0]                output_index;
+  logic [15:0]               output_value;
   logic                      accept;
   logic                      output_load;
 
@@ -88,7 +86,7 @@ module dbc_label_output #(
 
   always_ff @(posedge core_clk) begin
     if (arrival_valid) begin
-      entries[write_pointer] <= arrival;
+      entries[write_pointer] <= {arrival_last, arrival_index, arrival_value};
     end
   end
 
@@ -124,15 +122,29 @@ module dbc_label_output #(
     end
   end
 
+  // Only the last flag is reset, so that m_axis_tlast is known from reset on.
+  logic [26:0] head;
+
+  assign head = entries[read_pointer];
+
   always_ff @(posedge core_clk) begin
     if (output_load) begin
-      output_entry <= entries[read_pointer];
+      output_index <= head[25:16];
+      output_value <= head[15:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      output_last <= 1'b0;
+    end else if (output_load) begin
+      output_last <= head[26];
     end
   end
 
   assign m_axis_tvalid = output_valid & port_enable;
-  assign m_axis_tdata  = {6'd0, output_entry.index, output_entry.value};
-  assign m_axis_tlast  = output_entry.last;
+  assign m_axis_tdata  = {6'd0, output_index, output_value};
+  assign m_axis_tlast  = output_last;
 
   // ==========================================================================
   // Credit and frame events
@@ -144,7 +156,7 @@ module dbc_label_output #(
       label_last_accepted <= 1'b0;
     end else begin
       label_credit        <= accept;
-      label_last_accepted <= accept & output_entry.last;
+      label_last_accepted <= accept & output_last;
     end
   end
 

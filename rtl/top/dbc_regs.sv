@@ -183,6 +183,8 @@ module dbc_regs (
     .sync_out (apply_ack_sync)
   );
 
+  // A request cut by a fabric reset is acknowledged and released again well
+  // within the minimum reset length, so APPLY_PENDING reads 0 after release.
   assign apply_pending = apply_request | apply_ack_sync;
 
   dbc_regs_apply u_apply (

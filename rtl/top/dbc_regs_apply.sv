@@ -29,8 +29,7 @@ module dbc_regs_apply (
   );
 
   // The acknowledge is held low through a core reset, so that a request still
-  // high at release is copied again and the shadow never keeps reset values
-  // for an apply that the fabric sees as complete.
+  // high at release is copied again.
   assign copy = request_sync & ~ack;
 
   always_ff @(posedge core_clk) begin

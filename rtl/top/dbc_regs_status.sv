@@ -71,6 +71,9 @@ module dbc_regs_status (
     .sync_out (ack_sync)
   );
 
+  // A request cut short by a core reset can still be acknowledged after the
+  // cut. The minimum reset length covers that late acknowledge, so no launch
+  // after release can mistake it for its own.
   assign launch = (frame_flag | overflow_flag | bist_flag) & ~request & ~ack_sync;
 
   // An event in the launch cycle keeps its flag and goes with the next
