@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dbc_tile #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
@@ -176,7 +176,7 @@ module dbc_tile #(
   logic             finish_seen;
   logic             lanes_empty;
   logic             core_ready;
-  logic [3:0]       core_issue;
+  logic [3:0]       core_send;
   logic [LANES-1:0] lane_busy;
 
   assign core_ready = finish_seen & lanes_empty;
@@ -186,13 +186,13 @@ module dbc_tile #(
       matrix_busy        <= 1'b0;
       finish_seen        <= 1'b0;
       lanes_empty        <= 1'b1;
-      core_issue         <= '0;
+      core_send          <= '0;
       status_matrix_done <= 1'b0;
     end else if (frame_start) begin
       matrix_busy        <= 1'b1;
       finish_seen        <= 1'b0;
       lanes_empty        <= 1'b1;
-      core_issue         <= '0;
+      core_send          <= '0;
       status_matrix_done <= 1'b0;
     end else begin
       lanes_empty <= ~(|lane_busy) & ~column_valid;
@@ -204,10 +204,10 @@ module dbc_tile #(
       end
 
       for (int index = 0; index < 4; index++) begin
-        core_issue[index] <= core_ready & (tile == 2'(index));
+        core_send[index] <= core_ready & (tile == 2'(index));
       end
 
-      if (|core_issue) begin
+      if (|core_send) begin
         matrix_busy        <= 1'b0;
         status_matrix_done <= 1'b1;
       end
@@ -415,7 +415,7 @@ module dbc_tile #(
     .chain_in_valid (chain_in_valid[0]),
     .row_ready      (row_ready),
     .row_data       (read_data),
-    .core_issue     (core_issue),
+    .core_send      (core_send),
     .core_flags     (core_flags),
     .row_out_data   (row_out_data),
     .row_out_type   (row_out_type),

@@ -13,7 +13,7 @@ module dbc_tile_chain (
 
   input  logic          row_ready,
   input  logic [1023:0] row_data,
-  input  logic [3:0]    core_issue,
+  input  logic [3:0]    core_send,
   input  logic [255:0]  core_flags,
 
   output logic [1023:0] row_out_data,
@@ -57,11 +57,11 @@ module dbc_tile_chain (
   logic [1:0]    chain_valid;
   logic          chain_clk;
 
-  assign core_any  = |core_issue;
+  assign core_any  = |core_send;
   assign own_valid = row_ready | core_any;
 
   for (genvar bit_index = 0; bit_index < 1024; bit_index++) begin : g_chain
-    assign chain_next[bit_index] = (far_valid & far_data[bit_index]) | (row_ready & row_data[bit_index]) | (core_issue[bit_index / 256] & core_flags[bit_index % 256]);
+    assign chain_next[bit_index] = (far_valid & far_data[bit_index]) | (row_ready & row_data[bit_index]) | (core_send[bit_index / 256] & core_flags[bit_index % 256]);
   end
 
   dbc_clock_gate u_chain_gate (

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dbc_tile_lane #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   parameter int LANE  = 0
 ) (
   input  logic         core_clk,
@@ -53,7 +53,7 @@ module dbc_tile_lane #(
   // ==========================================================================
 
   // The products and the distance sum are reduced by explicit carry-save
-  // trees, so that only one carry-propagate adder ends each stage.
+  // trees, so that at most one carry-propagate adder sits in a stage.
   function automatic logic [1:0][27:0] carry_save(input logic [27:0] first, input logic [27:0] second, input logic [27:0] third);
     logic [27:0] majority;
     majority      = (first & second) | (first & third) | (second & third);
@@ -92,15 +92,13 @@ module dbc_tile_lane #(
     square  = 16'(reduced[0] + reduced[1]);
   endfunction
 
-  // Weight times square, one row for each weight bit
-  function automatic logic [23:0] weigh(input logic [7:0] weight, input logic [15:0] value);
+  // Weight times square as two rows, one partial product for each weight bit
+  function automatic logic [1:0][27:0] weigh(input logic [7:0] weight, input logic [15:0] value);
     logic [7:0][27:0] rows;
-    logic [1:0][27:0] reduced;
     for (int i = 0; i < 8; i++) begin
       rows[i] = weight[i] ? 28'(value) << i : 28'd0;
     end
-    reduced = reduce_eight(rows);
-    weigh   = 24'(reduced[0] + reduced[1]);
+    weigh = reduce_eight(rows);
   endfunction
 
   // ==========================================================================
@@ -179,28 +177,47 @@ module dbc_tile_lane #(
 
   logic [7:0] saturated_next [4];
 
+  // The difference is split at the byte: the high bytes and the low bytes
+  // are subtracted side by side, so no carry runs over all 16 bits. The
+  // magnitude fits in a byte only when the high bytes differ by at most one
+  // in the direction that the low-byte borrow makes up.
   for (genvar axis = 0; axis < 4; axis++) begin : g_difference
     logic [15:0] row_value;
     logic [15:0] column_value;
-    logic [16:0] forward;
-    logic [7:0]  backward;
-    logic        negative;
-    logic        beyond_byte;
+    logic [8:0]  high;
+    logic [8:0]  low_forward;
+    logic [7:0]  low_backward;
+    logic        borrow;
+    logic        high_zero;
+    logic        high_one;
+    logic        high_minus_one;
+    logic        use_forward;
+    logic        use_backward;
 
     assign row_value    = current_row[16*axis +: 16];
     assign column_value = column_data[16*axis +: 16];
 
-    // Only the low byte of the reverse difference is needed, because a
-    // magnitude above 255 saturates.
-    assign forward  = {row_value[15], row_value} - {column_value[15], column_value};
-    assign backward = column_value[7:0] - row_value[7:0];
-    assign negative = forward[16];
+    assign high         = {row_value[15], row_value[15:8]} - {column_value[15], column_value[15:8]};
+    assign low_forward  = {1'b0, row_value[7:0]} - {1'b0, column_value[7:0]};
+    assign low_backward = column_value[7:0] - row_value[7:0];
+    assign borrow       = low_forward[8];
 
-    // A negative difference is -255 or above exactly when its upper bits are
-    // all ones and its low byte is not zero.
-    assign beyond_byte = negative ? (forward[15:8] != 8'hFF) | (forward[7:0] == 8'h00) : (forward[15:8] != 8'h00);
+    assign high_zero      = high == 9'h000;
+    assign high_one       = high == 9'h001;
+    assign high_minus_one = high == 9'h1FF;
 
-    assign saturated_next[axis] = beyond_byte ? 8'hFF : (negative ? backward : forward[7:0]);
+    assign use_forward  = (high_zero & ~borrow) | (high_one & borrow);
+    assign use_backward = (high_zero & borrow) | (high_minus_one & ~borrow & (low_forward[7:0] != 8'h00));
+
+    always_comb begin
+      if (use_forward) begin
+        saturated_next[axis] = low_forward[7:0];
+      end else if (use_backward) begin
+        saturated_next[axis] = low_backward;
+      end else begin
+        saturated_next[axis] = 8'hFF;
+      end
+    end
   end
 
   logic       stage1_valid;
@@ -256,14 +273,16 @@ module dbc_tile_lane #(
   end
 
   // ==========================================================================
-  // Stage 3: weighted squares
+  // Stage 3: weighted squares in carry-save form
   // ==========================================================================
 
+  // Each product is kept as two rows and never resolved on its own. Both
+  // rows are exact and their sum is below 2**24, so each fits in 24 bits.
   logic        stage3_valid;
   logic        stage3_first;
   logic        stage3_last;
   logic [9:0]  stage3_index;
-  logic [23:0] stage3_product [4];
+  logic [23:0] stage3_rows [8];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -277,35 +296,48 @@ module dbc_tile_lane #(
     end
   end
 
+  logic [1:0][27:0] product_rows [4];
+
+  for (genvar axis = 0; axis < 4; axis++) begin : g_product
+    assign product_rows[axis] = weigh(weights[8*axis +: 8], stage2_square[axis]);
+  end
+
   always_ff @(posedge lane_clk) begin
     stage3_index <= stage2_index;
     for (int axis = 0; axis < 4; axis++) begin
-      stage3_product[axis] <= weigh(weights[8*axis +: 8], stage2_square[axis]);
+      stage3_rows[2*axis]     <= product_rows[axis][0][23:0];
+      stage3_rows[2*axis + 1] <= product_rows[axis][1][23:0];
     end
   end
 
   // ==========================================================================
-  // Stage 4: distance against epsilon
+  // Stage 4: distance less EPSILON in carry-save form
   // ==========================================================================
 
-  // The sum of the four products less EPSILON less one is negative exactly
-  // when the distance is within EPSILON. Adding the inverted EPSILON as a
-  // fifth row leaves one adder, of which only the sign is used.
-  logic [1:0][27:0] sum_first;
-  logic [1:0][27:0] sum_second;
-  logic [1:0][27:0] sum_third;
-  logic [27:0]      margin;
+  // The sum of the products less EPSILON less one is negative exactly when
+  // the distance is within EPSILON, so the inverted EPSILON joins the eight
+  // product rows. The rows wrap at 28 bits, which holds the sign.
+  logic [1:0][27:0] sum_a;
+  logic [1:0][27:0] sum_b;
+  logic [1:0][27:0] sum_c;
+  logic [1:0][27:0] sum_d;
+  logic [1:0][27:0] sum_e;
+  logic [1:0][27:0] sum_f;
+  logic [1:0][27:0] sum_g;
 
-  assign sum_first  = carry_save(28'(stage3_product[0]), 28'(stage3_product[1]), 28'(stage3_product[2]));
-  assign sum_second = carry_save(28'(stage3_product[3]), ~28'(epsilon), sum_first[0]);
-  assign sum_third  = carry_save(sum_first[1], sum_second[0], sum_second[1]);
-  assign margin     = sum_third[0] + sum_third[1];
+  assign sum_a = carry_save(28'(stage3_rows[0]), 28'(stage3_rows[1]), 28'(stage3_rows[2]));
+  assign sum_b = carry_save(28'(stage3_rows[3]), 28'(stage3_rows[4]), 28'(stage3_rows[5]));
+  assign sum_c = carry_save(28'(stage3_rows[6]), 28'(stage3_rows[7]), ~28'(epsilon));
+  assign sum_d = carry_save(sum_a[0], sum_a[1], sum_b[0]);
+  assign sum_e = carry_save(sum_b[1], sum_c[0], sum_c[1]);
+  assign sum_f = carry_save(sum_d[0], sum_d[1], sum_e[0]);
+  assign sum_g = carry_save(sum_f[0], sum_f[1], sum_e[1]);
 
-  logic       stage4_valid;
-  logic       stage4_first;
-  logic       stage4_last;
-  logic [9:0] stage4_index;
-  logic       stage4_adjacent;
+  logic        stage4_valid;
+  logic        stage4_first;
+  logic        stage4_last;
+  logic [9:0]  stage4_index;
+  logic [27:0] stage4_rows [2];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -320,16 +352,48 @@ module dbc_tile_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    stage4_index    <= stage3_index;
-    stage4_adjacent <= margin[27];
+    stage4_index   <= stage3_index;
+    stage4_rows[0] <= sum_g[0];
+    stage4_rows[1] <= sum_g[1];
   end
 
   // ==========================================================================
-  // Row of the pass at stage 4
+  // Stage 5: adjacency
   // ==========================================================================
 
-  // The pass count moves when the first column of a pass enters stage 4, so
-  // it names the row of the column that stage 4 holds.
+  logic [27:0] margin;
+
+  assign margin = stage4_rows[0] + stage4_rows[1];
+
+  logic       stage5_valid;
+  logic       stage5_first;
+  logic       stage5_last;
+  logic [9:0] stage5_index;
+  logic       stage5_adjacent;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage5_valid <= 1'b0;
+      stage5_first <= 1'b0;
+      stage5_last  <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+      stage5_first <= stage4_first;
+      stage5_last  <= stage4_last;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    stage5_index    <= stage4_index;
+    stage5_adjacent <= margin[27];
+  end
+
+  // ==========================================================================
+  // Row of the pass at stage 5
+  // ==========================================================================
+
+  // The pass count moves when the first column of a pass enters stage 5, so
+  // it names the row of the column that stage 5 holds.
   logic [PASS_BITS-1:0] tail_pass;
   logic [PASS_BITS-1:0] tail_pass_next;
   logic                 tail_valid;
@@ -347,7 +411,7 @@ module dbc_tile_lane #(
     end else if (frame_start) begin
       tail_pass  <= '1;
       tail_valid <= 1'b0;
-    end else if (stage3_valid && stage3_first) begin
+    end else if (stage4_valid && stage4_first) begin
       tail_pass  <= tail_pass_next;
       tail_valid <= 9'(tail_row_next) < tile_rows;
     end
@@ -363,11 +427,11 @@ module dbc_tile_lane #(
   logic [6:0]   position;
   logic [127:0] word_next;
 
-  assign position = stage4_index[6:0];
+  assign position = stage5_index[6:0];
 
   always_comb begin
     word_next           = (position == 7'd0) ? '0 : write_word;
-    word_next[position] = stage4_adjacent;
+    word_next[position] = stage5_adjacent;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -376,7 +440,7 @@ module dbc_tile_lane #(
 
   logic word_done;
 
-  assign word_done = stage4_valid & tail_valid & ((position == 7'd127) | stage4_last);
+  assign word_done = stage5_valid & tail_valid & ((position == 7'd127) | stage5_last);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -387,7 +451,7 @@ module dbc_tile_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    write_slice <= stage4_index[9:7];
+    write_slice <= stage5_index[9:7];
     write_row   <= tail_row;
   end
 
@@ -395,25 +459,36 @@ module dbc_tile_lane #(
   // Neighbor count
   // ==========================================================================
 
-  // The count includes the column at stage 4, so the core test compares the
+  // The count includes the column at stage 5, so the core test compares the
   // count before it with both the threshold and the threshold less one.
   logic [10:0] neighbor_count;
   logic [10:0] count_base;
 
-  assign count_base = stage4_first ? 11'd0 : neighbor_count;
+  assign count_base = stage5_first ? 11'd0 : neighbor_count;
 
   always_ff @(posedge lane_clk) begin
-    neighbor_count <= count_base + 11'(stage4_adjacent);
+    neighbor_count <= count_base + 11'(stage5_adjacent);
   end
 
-  assign flag_write = stage4_valid & stage4_last & tail_valid;
-  assign flag_row   = tail_row;
-  assign flag_value = (count_base >= min_neighbors) | (stage4_adjacent & (count_base == min_neighbors_less_one));
+  // The core flag leaves the lane through a register, because the flag
+  // register behind it decodes the row.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      flag_write <= 1'b0;
+    end else begin
+      flag_write <= stage5_valid & stage5_last & tail_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    flag_row   <= tail_row;
+    flag_value <= (count_base >= min_neighbors) | (stage5_adjacent & (count_base == min_neighbors_less_one));
+  end
 
   // ==========================================================================
   // Activity
   // ==========================================================================
 
-  assign busy = column_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid | write_valid;
+  assign busy = column_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid | write_valid | flag_write;
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dbc_tile_rows #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,
@@ -43,12 +43,12 @@ module dbc_tile_rows #(
   logic       preload_active;
   logic       read_request;
   logic       read_allowed;
-  logic       read_issue;
+  logic       read_enable;
   logic       preload_last;
 
   assign read_request = preload_active | (|row_switch);
   assign read_allowed = read_count < tile_rows;
-  assign read_issue   = read_request & read_allowed;
+  assign read_enable  = read_request & read_allowed;
   assign preload_last = read_count[LANE_BITS-1:0] == LANE_BITS'(LANES - 1);
 
   always_ff @(posedge core_clk) begin
@@ -59,11 +59,11 @@ module dbc_tile_rows #(
       read_count     <= '0;
       preload_active <= 1'b1;
     end else begin
-      if (read_issue) begin
+      if (read_enable) begin
         read_count <= read_count + 1'b1;
       end
 
-      if (!read_allowed || (read_issue && preload_last)) begin
+      if (!read_allowed || (read_enable && preload_last)) begin
         preload_active <= 1'b0;
       end
     end
@@ -77,7 +77,7 @@ module dbc_tile_rows #(
   logic       sram_chip_enable;
   logic [7:0] sram_address;
 
-  assign sram_chip_enable = load_valid | read_issue;
+  assign sram_chip_enable = load_valid | read_enable;
   assign sram_address     = load_valid ? load_address : read_count[7:0];
 
   dbc_sram_collar #(
@@ -117,7 +117,7 @@ module dbc_tile_rows #(
       access_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      access_valid <= read_issue;
+      access_valid <= read_enable;
       result_valid <= access_valid;
     end
   end

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dbc_tile_slices #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,

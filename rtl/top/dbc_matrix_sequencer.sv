@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dbc_matrix_sequencer #(
-  parameter int LANES     = 4,
+  parameter int LANES     = 2,
   parameter int START_GAP = 12
 ) (
   input  logic        core_clk,

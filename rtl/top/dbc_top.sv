@@ -43,7 +43,7 @@ module dbc_top (
 
   // The partitions are instantiated without overrides, so this value must
   // equal the default of dbc_tile. It is reported in ID.
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   if (LANES != 2 && LANES != 4 && LANES != 8) begin : g_lanes_check
     dbc_top_lanes_not_supported u_error ();
