@@ -62,14 +62,14 @@
     "plusargs": [
       "+test=workload",
       "+test=short_frames",
-      "+test=stalls +seed=1",
       "+test=frontier",
       "+test=overflow",
       "+test=apply +seed=2",
       "+test=reset_core +seed=3",
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=5",
-      "+test=bist"
+      "+test=bist",
+      "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_west_near"

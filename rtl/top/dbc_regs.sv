@@ -21,6 +21,7 @@ module dbc_regs (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_port_enable,
   input  logic [7:0]  lanes,
   output logic [25:0] cfg_epsilon,
   output logic [31:0] cfg_weights,
@@ -190,6 +191,7 @@ module dbc_regs (
   dbc_regs_apply u_apply (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
+    .core_port_enable   (core_port_enable),
     .request            (apply_request),
     .held_epsilon       (held_epsilon),
     .held_weights       (held_weights),

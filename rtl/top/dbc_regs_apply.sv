@@ -5,6 +5,7 @@
 module dbc_regs_apply (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_port_enable,
   input  logic        request,
   input  logic [25:0] held_epsilon,
   input  logic [31:0] held_weights,
@@ -21,6 +22,7 @@ module dbc_regs_apply (
 
   logic request_sync;
   logic copy;
+  logic ack_held;
 
   dbc_sync u_request_sync (
     .clk      (core_clk),
@@ -30,15 +32,21 @@ module dbc_regs_apply (
 
   // The acknowledge is held low through a core reset, so that a request still
   // high at release is copied again.
-  assign copy = request_sync & ~ack;
+  assign copy = request_sync & ~ack_held;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      ack <= 1'b0;
+      ack_held <= 1'b0;
     end else begin
-      ack <= request_sync;
+      ack_held <= request_sync;
     end
   end
+
+  // The synchronous reset reaches the shadow two edges after the port reset
+  // falls, so a copy made in between is lost. The acknowledge is therefore
+  // hidden from the fabric from the moment the port reset falls, and the
+  // request stays up until the core copies it again after release.
+  assign ack = ack_held & core_port_enable;
 
   // --------------------------------------------------------------------------
   // Core shadow

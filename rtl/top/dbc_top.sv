@@ -122,6 +122,7 @@ module dbc_top (
     .irq                   (irq),
     .core_clk              (core_clk),
     .core_rst_n            (top_rst_n),
+    .core_port_enable      (core_port_enable),
     .lanes                 (8'(LANES)),
     .cfg_epsilon           (cfg_epsilon),
     .cfg_weights           (cfg_weights),

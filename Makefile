@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile : Donnerpass-DBC build, check and sign-off targets
+# ============================================================================
+
+LEVELS  := dbc_tile dbc_propagation dbc_top
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+.PHONY: all cases bench early ci signoff lock
+
+all: bench
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 scripts/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Sign-off checks that need only the sources
+# ----------------------------------------------------------------------------
+
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	done
+
+# The top's early netlist holds the partitions as black boxes, so that it
+# needs no partition views.
+DBC_MACRO_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+DBC_MACRO_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+DBC_ALL_RTL     := $(abspath $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
+                   $(sort $(wildcard rtl/propagation/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+
+.PHONY: synth-early-dbc_top
+synth-early-dbc_top:
+	$(call dbc_orfs,dbc_top_early) DESIGN_CONFIG=$(DBC_ROOT)/flow/dbc_top/config.mk \
+	  SYNTH_BLACKBOXES="dbc_tile dbc_propagation" VERILOG_FILES="$(DBC_ALL_RTL)" \
+	  ADDITIONAL_LIBS="$(DBC_MACRO_VIEWS)" ADDITIONAL_LEFS="$(DBC_MACRO_LEFS)" \
+	  DBC_SLOW_VIEWS= DBC_FAST_VIEWS= synth
+	python3 scripts/early_netlist.py build/dbc_top_early/results/1_2_yosys.v build/dbc_top_early/results/early.v
+
+# Constraints of each level: the tile on its global placement, the others on
+# their synthesized netlists
+early: gpl-dbc_tile synth-dbc_propagation synth-early-dbc_top
+	$(SIGNOFF) run signoff/dbc_tile.toml --early build/dbc_tile/results/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/dbc_propagation.toml --early build/dbc_propagation/results/1_synth.odb
+	$(SIGNOFF) run signoff/dbc_top.toml --early build/dbc_top_early/results/early.v
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench early
