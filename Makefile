@@ -55,7 +55,20 @@ early: gpl-dbc_tile synth-dbc_propagation synth-early-dbc_top
 	$(SIGNOFF) run signoff/dbc_top.toml --early build/dbc_top_early/results/early.v
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan targets on the tile's global placement
+# ----------------------------------------------------------------------------
+
+# The check runs on the tile as placed, and must fail on a copy with one
+# slice macro turned upright and on settings that let the tile route on M7.
+.PHONY: check-floorplan-gpl
+check-floorplan-gpl: gpl-dbc_tile
+	$(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_floorplan_gp,DBC_STAGE=3_3_place_gp)
+	$(call dbc_run,dbc_tile,$(DBC_ROOT)/flow/common/rotate_macro.tcl,bad_macro_gp,DBC_STAGE=3_3_place_gp)
+	! $(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_bad_macro_gp,DBC_STAGE=bad_macro)
+	! $(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_bad_layer_gp,DBC_STAGE=3_3_place_gp MAX_ROUTING_LAYER=M7)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench early
+ci: bench early check-floorplan-gpl

@@ -34,6 +34,11 @@ sdc  = ["constraints/dbc_propagation.bist.sdc"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The tiles around the partition in the top-level bench hold this macro
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

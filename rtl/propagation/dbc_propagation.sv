@@ -54,8 +54,17 @@ module dbc_propagation (
   logic          label_credit_q;
   logic          bist_start_q;
 
+  // Partition reset
+  // The reset is registered once before it fans out, so that the port path
+  // ends on one flop and the tree has a full cycle.
+  logic rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
       frame_start_q      <= 1'b0;
       chain0_valid_q     <= '0;
       chain1_valid_q     <= '0;
@@ -141,7 +150,7 @@ module dbc_propagation (
   assign complete = count0_zero & count1_zero & ~pending0 & ~pending1 & (chain0_valid_q == 2'b00) & (chain1_valid_q == 2'b00) & (tile_idle_q == 4'hF);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       state         <= STATE_IDLE;
       core_words    <= '0;
       search_wait   <= '0;
@@ -227,7 +236,7 @@ module dbc_propagation (
 
   dbc_frontier_merge u_merge (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (rst_n),
     .scan_en             (scan_en),
     .clear               (frame_start_q),
     .count               (count_q),
@@ -255,7 +264,7 @@ module dbc_propagation (
 
   dbc_seed_search u_seed_search (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (rst_n),
     .core       (core),
     .visited    (visited),
     .found      (seed_found),
@@ -268,7 +277,7 @@ module dbc_propagation (
 
   dbc_outstanding_rows u_west_rows (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (rst_n),
     .clear         (frame_start_q),
     .frontier_bits (frontier_bits[511:0]),
     .frontier_any  (frontier_valid[0] | frontier_valid[1]),
@@ -279,7 +288,7 @@ module dbc_propagation (
 
   dbc_outstanding_rows u_east_rows (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (rst_n),
     .clear         (frame_start_q),
     .frontier_bits (frontier_bits[1023:512]),
     .frontier_any  (frontier_valid[2] | frontier_valid[3]),
@@ -294,7 +303,7 @@ module dbc_propagation (
 
   dbc_label_store u_label_store (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .member            (member),
     .count             (count_q),
     .write_start       (write_start),
