@@ -1,0 +1,30 @@
+# ============================================================================
+# partition.mk : settings shared by the tile and propagation partitions
+# ============================================================================
+
+export DBC_MACRO_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS        = $(DBC_MACRO_LIBS)
+
+# ============================================================================
+# Row geometry
+# ============================================================================
+
+# Partitions stand bottom-aligned in one row, so these spans are measured
+# from the partition's south edge and line up across the row. The chain pins
+# lie below the tile's slice macros. The band spans at least a third of the
+# height of every partition and ends below the shortest of them.
+export DBC_CHAIN_SPAN         = 2.16 58.32
+export DBC_BAND_SPAN          = 62.64 124.20
+export DBC_CORE_MARGIN        = 2.16
+
+# ============================================================================
+# Routing and power
+# ============================================================================
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+export PDN_TCL                = $(DBC_FLOW)/common/pdn.tcl
+export POST_PDN_TCL           = $(DBC_FLOW)/common/route_band.tcl

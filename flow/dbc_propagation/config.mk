@@ -1,0 +1,30 @@
+# ============================================================================
+# config.mk : propagation partition settings
+# ============================================================================
+
+export DESIGN_NAME            = dbc_propagation
+export DESIGN_NICKNAME        = dbc_propagation
+
+include $(DBC_ROOT)/flow/common/platform.mk
+include $(DBC_ROOT)/flow/common/partition.mk
+
+export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) \
+                                $(sort $(wildcard $(DBC_ROOT)/rtl/propagation/*.sv))
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Placed cell area over synthesized cell area, measured at the first
+# placement. The partition is wire-bound, hence the lower utilization.
+export DBC_PLACE_GROWTH       = 1.17
+export DBC_UTILIZATION        = 0.46
+export DBC_ASPECT             = 0.5
+export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_propagation/pins.tcl
+export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_propagation/macros.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.55

@@ -1,0 +1,30 @@
+# ============================================================================
+# config.mk : distance tile partition settings
+# ============================================================================
+
+export DESIGN_NAME            = dbc_tile
+export DESIGN_NICKNAME        = dbc_tile
+
+include $(DBC_ROOT)/flow/common/platform.mk
+include $(DBC_ROOT)/flow/common/partition.mk
+
+export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) \
+                                $(sort $(wildcard $(DBC_ROOT)/rtl/tile/*.sv))
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Placed cell area over synthesized cell area, measured at the first
+# placement. The outline follows from it at the target utilization.
+export DBC_PLACE_GROWTH       = 1.18
+export DBC_UTILIZATION        = 0.54
+export DBC_ASPECT             = 1.3
+export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_tile/pins.tcl
+export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_tile/macros.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.62

@@ -1,0 +1,86 @@
+# ============================================================================
+# macros.tcl : distance tile macro placement
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Slice macros by index
+# The slice number is the first index in the instance path.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  if {![regexp {(\d+)} [$inst getName] -> index]} {
+    utl::error FLW 930 "No slice index in [$inst getName]."
+  }
+  lappend slices [list $index $inst]
+}
+set slices [lsort -index 0 -integer $slices]
+if {[llength $slices] != 8} {
+  utl::error FLW 931 "Expected 8 slice macros, found [llength $slices]."
+}
+set slice_master [[lindex $slices 0 1] getMaster]
+set macro_width [expr {double([$slice_master getWidth]) / $dbu}]
+set macro_height [expr {double([$slice_master getHeight]) / $dbu}]
+
+# Row along the north edge
+# Each pair is a mirrored macro, a pin channel and an upright macro, so both
+# macros' pins face the channel that holds their collars. Backs of adjacent
+# pairs are a narrow gap apart, and the row stands a little clear of the side
+# edges so that the edge pins beside it can reach M5. Both gaps are narrower
+# than the row halo, so that no row segment is left in them.
+# The channels carry no density blockage, because the detailed placer treats
+# a partial blockage as a full one and then has no room for the collars.
+set edge_gap 0.864
+set pair_gap 1.728
+set channel [expr {($core_right - $core_left - 8 * $macro_width - 3 * $pair_gap - 2 * $edge_gap) / 4}]
+set channel [expr {floor($channel / 0.432) * 0.432}]
+if {$channel < 6.0} {
+  utl::error FLW 932 [format "Pin channels of %.2f um are too narrow for the collars." $channel]
+}
+set row_bottom [expr {$core_top - $macro_height}]
+set row_bottom [expr {floor($row_bottom / 0.048 + 1e-6) * 0.048}]
+lassign $::env(DBC_CHAIN_SPAN) chain_low chain_high
+if {$row_bottom - $::env(MACRO_ROWS_HALO_Y) < $chain_high} {
+  utl::error FLW 933 "The slice row reaches down into the chain pin span."
+}
+
+set x [expr {$core_left + $edge_gap}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set first [lindex $slices [expr {2 * $pair}] 1]
+  set second [lindex $slices [expr {2 * $pair + 1}] 1]
+  place_macro -macro_name [$first getName] -location [list $x $row_bottom] -orientation MY
+  set x [expr {$x + $macro_width + $channel}]
+  place_macro -macro_name [$second getName] -location [list $x $row_bottom] -orientation R0
+  set x [expr {$x + $macro_width + $pair_gap}]
+}
+
+# Row memory
+# It stands on the south edge in the middle, beside the lanes that it loads.
+set row_memory {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend row_memory $inst
+  }
+}
+if {[llength $row_memory] != 1} {
+  utl::error FLW 934 "Expected one row memory macro, found [llength $row_memory]."
+}
+set memory_width [expr {double([[[lindex $row_memory 0] getMaster] getWidth]) / $dbu}]
+set memory_x [expr {($core_left + $core_right - $memory_width) / 2}]
+set memory_x [expr {round($memory_x / 0.432) * 0.432}]
+place_macro -macro_name [[lindex $row_memory 0] getName] -location [list $memory_x $core_bottom] \
+  -orientation R0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,47 @@
+# ============================================================================
+# config.mk : top level settings
+# ============================================================================
+
+export DESIGN_NAME            = dbc_top
+export DESIGN_NICKNAME        = dbc_top
+
+include $(DBC_ROOT)/flow/common/platform.mk
+
+# The partitions enter as their placed abstracts, so only the top's own
+# RTL is read.
+export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) \
+                                $(sort $(wildcard $(DBC_ROOT)/rtl/top/*.sv))
+
+# ============================================================================
+# Partition views and macros
+# ============================================================================
+
+DBC_PARTITIONS                = dbc_tile dbc_propagation
+DBC_VIEWS                     = $(foreach level,$(DBC_PARTITIONS),$(DBC_BUILD)/$(level)/results/$(level))
+export DBC_MACRO_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export DBC_SLOW_VIEWS         = $(addsuffix _slow.lib,$(DBC_VIEWS))
+export DBC_FAST_VIEWS         = $(addsuffix _fast.lib,$(DBC_VIEWS))
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(addsuffix .lef,$(DBC_VIEWS))
+export ADDITIONAL_LIBS        = $(DBC_MACRO_LIBS) $(DBC_SLOW_VIEWS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Channels between partitions stay within the specification's 12 um. The
+# south strip holds the top's logic and the detection list.
+export DBC_CHANNEL            = 10.368
+export DBC_STRIP_HEIGHT       = 49.68
+export DBC_CORE_MARGIN        = 2.16
+export PRE_FLOORPLAN_TCL      = $(DBC_FLOW)/dbc_top/outline.tcl
+export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_top/pins.tcl
+export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_top/macros.tcl
+export PDN_TCL                = $(DBC_FLOW)/dbc_top/pdn.tcl
+
+# ============================================================================
+# Routing and placement
+# ============================================================================
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PLACE_DENSITY          = 0.50

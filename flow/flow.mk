@@ -1,0 +1,88 @@
+# ============================================================================
+# flow.mk : implementation targets for every level
+# ============================================================================
+
+DBC_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+DBC_BUILD     ?= $(DBC_ROOT)/build
+FLOW_HOME     ?= /opt/orfs/flow
+OPENROAD_EXE  ?= openroad
+PYTHON_EXE    ?= python3
+NUM_CORES     ?= 4
+export QT_QPA_PLATFORM = offscreen
+DBC_LEVELS    := dbc_tile dbc_propagation dbc_top
+
+# The platform sets its own list, so this one must come from the command
+# line. DFFHQx4 has no scan twin.
+DBC_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS on one level, with every output under build/LEVEL
+dbc_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DBC_ROOT=$(DBC_ROOT) DBC_BUILD=$(DBC_BUILD) \
+  DESIGN_CONFIG=$(DBC_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(DBC_BUILD)/$(1) \
+  RESULTS_DIR=$(DBC_BUILD)/$(1)/results \
+  LOG_DIR=$(DBC_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(DBC_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(DBC_BUILD)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DBC_DONT_USE)'
+
+# A script of our own on a level, with the level's settings in the
+# environment: $(1) level, $(2) script, $(3) log name, $(4) more settings
+dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+define dbc_level_rules
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) report-$(1) \
+        abstract-$(1) check-floorplan-$(1) clean-$(1)
+
+synth-$(1):
+	$$(call dbc_orfs,$(1)) synth
+
+floorplan-$(1):
+	$$(call dbc_orfs,$(1)) floorplan
+
+gpl-$(1):
+	$$(call dbc_orfs,$(1)) 3_3_place_gp
+
+place-$(1):
+	$$(call dbc_orfs,$(1)) place
+
+# One session for each mode, so that no constraint of one mode stays behind
+# in the next.
+report-$(1): place-$(1)
+	$$(foreach mode,func shift bist,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/report.tcl,report_3_place_$$(mode),DBC_STAGE=3_place DBC_MODE=$$(mode)) && ) true
+
+# Each corner's view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output.
+abstract-$(1): place-$(1)
+	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_slow,DBC_STAGE=3_place CORNERS=slow)
+	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_fast,DBC_STAGE=3_place CORNERS=fast)
+
+check-floorplan-$(1): place-$(1)
+	$$(call dbc_run,$(1),$(DBC_ROOT)/scripts/check_floorplan.py,check_floorplan,DBC_STAGE=3_place)
+
+clean-$(1):
+	rm -rf $(DBC_BUILD)/$(1)
+endef
+
+$(foreach level,$(DBC_LEVELS),$(eval $(call dbc_level_rules,$(level))))
+
+# The top is placed with the partitions' abstracts
+place-dbc_top floorplan-dbc_top gpl-dbc_top synth-dbc_top: | abstract-dbc_tile abstract-dbc_propagation
+
+# ============================================================================
+# Floorplan check on a bad input
+# ============================================================================
+
+# A copy of the placed tile with one slice macro turned upright in the
+# mirrored place, and a settings file that lets the tile route on M7. The
+# check must fail on each.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: place-dbc_tile
+	$(call dbc_run,dbc_tile,$(DBC_ROOT)/flow/common/rotate_macro.tcl,bad_macro,DBC_STAGE=3_place)
+	! $(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_bad_macro,DBC_STAGE=bad_macro)
+	! $(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_bad_layer,DBC_STAGE=3_place MAX_ROUTING_LAYER=M7)

@@ -1,0 +1,50 @@
+.. ============================================================================
+.. runs.rst : table of implementation and verification runs
+.. ============================================================================
+
+==================
+Donnerpass-DBC runs
+==================
+
+Every run that reached a stage is listed below, newest last. Timing is at SS
+(0.63 V, 100 C) in the func mode with ideal clocks before the tree, 5%
+derates on cells and nets, 10% on the SRAMs and 30 ps of setup uncertainty;
+hold is at FF. Overflow is the global placer's final overflow, and no level
+has been routed yet, so there is no DRC count.
+
+.. table:: Runs
+
+   =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
+   Run    Level             LANES  Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC         Util.   Core area (um2)
+   =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
+   P1     dbc_tile          4      3_5 failed  -21.0     -21.0      not run    no log    not routed  0.53    18,783 design area
+   P2     dbc_tile          2      3_place     +30.4     0          -0.0       0.10      not routed  0.533   31,947 (202.6 x 157.7)
+   P3     dbc_propagation   2      3_place     -104.6    -112,536   +0.1       0.10      not routed  0.459   14,855 (86.0 x 172.8)
+   =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
+
+P1 is the resizer's figure before detailed placement, which stopped with
+DPL-0036 on cells of ``u_slices`` that found no legal site. Its build folder
+was reused by P2, so only the figures quoted here remain. The overflow of P2
+and P3 is the global placer's density overflow at its last iteration (0.0998
+and 0.0992). P2 and P3 pass the
+shift mode (WNS +2,730 ps and +2,827 ps) and the bist mode with the func
+figures. The records of the runs that decided something are
+``sizing.rst``, ``placement_trial.rst`` and ``bench_reset_core.rst`` in this
+folder.
+
+The testbench runs are listed below. Each is a ``signoff run --only
+lock,design,bench`` at LANES 2.
+
+.. table:: Bench runs
+
+   ====================  =================================================  =======  =========================================
+   Level                 Result                                             Time     Figures
+   ====================  =================================================  =======  =========================================
+   dbc_top               PASS, 14 of 14 items                               44 s     matrix_cycles 131,090, lanes 2,
+                                                                                     frame_cycles 137,760, bist_cycles 10,283
+   dbc_tile              PASS, as the top (tested where it stands)          50 s     as the top
+   ====================  =================================================  =======  =========================================
+
+The ten runs take 44 to 50 s together on this machine, above the 40 s that
+the testbench is held to, and the tool notes this. They are listed as a miss
+in the specification's verification section.
