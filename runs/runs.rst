@@ -20,15 +20,17 @@ has been routed yet, so there is no DRC count.
    P1     dbc_tile          4      3_5 failed  -21.0     -21.0      not run    no log    not routed  0.53    18,783 design area
    P2     dbc_tile          2      3_place     +30.4     0          -0.0       0.10      not routed  0.533   31,947 (202.6 x 157.7)
    P3     dbc_propagation   2      3_place     -104.6    -112,536   +0.1       0.10      not routed  0.459   14,855 (86.0 x 172.8)
+   P4     dbc_propagation   2      3_place     +31.3     0          +0.0       0.10      not routed  0.458   14,930 (86.4 x 172.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
 DPL-0036 on cells of ``u_slices`` that found no legal site. Its build folder
 was reused by P2, so only the figures quoted here remain. The overflow of P2
-and P3 is the global placer's density overflow at its last iteration (0.0998
-and 0.0992). P2 and P3 pass the
-shift mode (WNS +2,730 ps and +2,827 ps) and the bist mode with the func
-figures. The records of the runs that decided something are
+and P3 is the global placer's density overflow at its last iteration (0.0998,
+0.0992 and 0.0987). P2, P3 and P4 pass the
+shift mode (WNS +2,730 ps, +2,827 ps and +2,844 ps) and give the func
+figures in the bist mode. P4 is P3 with the partition reset registered at the
+port. The records of the runs that decided something are
 ``sizing.rst``, ``placement_trial.rst`` and ``bench_reset_core.rst`` in this
 folder.
 
