@@ -225,9 +225,10 @@ The slave decodes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
 ``hsize`` are ignored, and every transfer reads or writes the whole word.
 Reads of unmapped addresses return 0, writes to them and to read-only fields
 are ignored, and ``hresp`` is always OKAY. Every transfer completes with no
-wait state, except a write of 1 to ``CONTROL.APPLY`` while an apply is
-pending, which is held with ``hreadyout`` low until the pending apply has
-completed.
+wait state, except a write to ``CONTROL`` while an apply is pending. Such a
+write takes one wait state, because the decision is registered, and a write
+that sets ``APPLY`` is then held with ``hreadyout`` low until the pending
+apply has completed.
 
 2.4 BIST
 --------
@@ -241,7 +242,10 @@ run and rises when it has ended, within 16,000 core cycles of the rising edge
 on ``bist_start``. It then stays 1 until the next run or a core reset.
 ``bist_fail`` is valid while ``bist_done`` is 1, and is 1 when any macro
 failed. The per-macro results are read in ``BIST_RESULT0`` and
-``BIST_RESULT1``.
+``BIST_RESULT1``. A session that has not ended 3,500 cycles after its start
+marks all its macros failed, so that a run always ends within 16,000 cycles.
+A ``bist_start`` held high through a core reset does not count as a rising
+edge after release.
 
 2.5 Scan
 --------

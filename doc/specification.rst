@@ -35,8 +35,8 @@ The targets of the engine are listed below.
    Core clock                       1.0 GHz at SS (0.63 V, 100 C), also in BIST
    Fabric clock                     400 MHz, asynchronous to the core clock
    Frame                            up to 1,024 detections
-   Matrix time, full frame          262,144 / LANES core cycles (65,536 at
-                                    LANES = 4)
+   Matrix time, full frame          262,144 / LANES core cycles (131,072 at
+                                    LANES = 2)
    Far row to propagation register  at most 8 cycles without contention
    Placed cells                     about 118,000
    SRAM macros                      41, each behind a BIST collar
@@ -53,10 +53,12 @@ The targets of the engine are listed below.
 
 ``LANES`` is the number of lanes in each tile, and it sets the matrix time.
 Only 2, 4 and 8 divide the 256 rows of a tile, so only these values are
-allowed, and elaboration fails for any other. The default is 4. Cells are
+allowed, and elaboration fails for any other. Cells are
 counted at the first synthesis, the growth to placement is measured at the
 first placement, and ``LANES`` is then set once so that the placed total comes
-nearest 118,000. The value is readable in ``ID.LANES``.
+nearest 118,000. The first synthesis and placement set ``LANES`` to 2 (the
+run record of the sizing gives the counts), so a full frame takes 128 passes.
+The value is readable in ``ID.LANES``.
 
 The sizes that depend on ``LANES`` are listed below for a full frame. The
 matrix time includes the fill of at most 32 cycles given in the interface
@@ -1127,18 +1129,14 @@ the top. Its runs are listed below.
                                                         counted at the ports,
                                                         throughput figures
 
-   +test=short_frames          a 300-detection frame    every label, no stale
-                               right after a full       rows or core flags
-                               frame, with
+   +test=short_frames          a full frame with        every label, no loss,
+                               random and long (over    duplicate, stale row or
+                               100 cycles)              stale core flag
+                               m_axis_tready stalls,
+                               then frames of 1 and
+                               300 detections with
                                MIN_NEIGHBORS at 0 and
-                               at 2, and a 5-detection
-                               frame right after an
-                               apply
-
-   +test=stalls +seed=1        random and long (over    every label, no loss or
-                               100 cycles)              duplicate
-                               m_axis_tready stalls
-                               during full frames
+                               at 2
 
    +test=frontier              a 255-row frontier       labels against the
                                slice, a core point      model, no split cluster
@@ -1181,8 +1179,14 @@ the top. Its runs are listed below.
                                bist_mode high           cycles, bist_fail and
                                                         the fail bits read over
                                                         AHB
+
+   +test=random +seed=7        random frames, sets,     every label, BUSY
+                               stalls and applies
+                               during frames
    ==========================  =======================  =======================
 
+The ten runs take 44 to 50 s together at ``LANES`` = 2 on the project's
+machine, above the 40 s that the testbench is held to. This is a listed miss.
 The workload run prints ``FIGURE matrix_cycles``, ``FIGURE lanes`` and ``FIGURE
 frame_cycles``, and its activity gives the power for IR analysis. The sign-off
 command checks the testbench on the RTL and the netlists, coverage, mutants,
