@@ -44,7 +44,7 @@ synth-early-dbc_top:
 	$(call dbc_orfs,dbc_top_early) DESIGN_CONFIG=$(DBC_ROOT)/flow/dbc_top/config.mk \
 	  SYNTH_BLACKBOXES="dbc_tile dbc_propagation" VERILOG_FILES="$(DBC_ALL_RTL)" \
 	  ADDITIONAL_LIBS="$(DBC_MACRO_VIEWS)" ADDITIONAL_LEFS="$(DBC_MACRO_LEFS)" \
-	  DBC_SLOW_VIEWS= DBC_FAST_VIEWS= synth
+	  DBC_SLOW_VIEWS= DBC_FAST_VIEWS= $(DBC_BUILD)/dbc_top_early/results/1_2_yosys.v
 	python3 scripts/early_netlist.py build/dbc_top_early/results/1_2_yosys.v build/dbc_top_early/results/early.v
 
 # Constraints of each level: the tile on its global placement, the others on
