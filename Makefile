@@ -51,7 +51,7 @@ synth-early-dbc_top:
 # their synthesized netlists
 early: gpl-dbc_tile synth-dbc_propagation synth-early-dbc_top
 	$(SIGNOFF) run signoff/dbc_tile.toml --early build/dbc_tile/results/3_3_place_gp.odb
-	$(SIGNOFF) run signoff/dbc_propagation.toml --early build/dbc_propagation/results/1_synth.odb
+	$(SIGNOFF) run signoff/dbc_propagation.toml --early build/dbc_propagation/results/1_2_yosys.v
 	$(SIGNOFF) run signoff/dbc_top.toml --early build/dbc_top_early/results/early.v
 
 # ----------------------------------------------------------------------------
