@@ -7,7 +7,11 @@
 read_db $::env(RESULTS_DIR)/$::env(DBC_STAGE).odb
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    # A fixed macro cannot be turned, so it is released and fixed again.
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus $status
     utl::info FLW 980 "Turned [$inst getName] upright."
     break
   }
