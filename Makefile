@@ -27,7 +27,7 @@ lock:
 
 bench:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
 	done
 
 # The top's early netlist holds the partitions as black boxes, so that it
