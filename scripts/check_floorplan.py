@@ -220,8 +220,11 @@ def check_band(report, block, level):
 
 
 def check_scan(report, block):
+    """Every flop is a scan flop, except the two asynchronous stages of each
+    reset synchronizer, which are named after the synchronizer instance."""
     plain = []
     loose = []
+    synchronizer_stages = {}
     flops = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -235,10 +238,15 @@ def check_scan(report, block):
                 if iterm is None or iterm.getNet() is None:
                     loose.append(f"{inst.getName()}/{pin}")
             continue
-        synchronizer = name.startswith("DFFASRHQN") and re.search(r"async_(first|second)", inst.getName())
-        if not synchronizer:
-            plain.append(inst.getName())
-    report.check(not plain, "every flop a scan flop", f"{flops} flops, {len(plain)} plain {plain[:3]}")
+        parent = inst.getName().rpartition("/")[0]
+        if name.startswith("DFFASRHQN") and parent.endswith("reset_sync"):
+            synchronizer_stages[parent] = synchronizer_stages.get(parent, 0) + 1
+            continue
+        plain.append(inst.getName())
+    extra = [parent for parent, count in synchronizer_stages.items() if count > 2]
+    report.check(not plain and not extra, "every flop a scan flop",
+                 f"{flops} flops, {sum(synchronizer_stages.values())} synchronizer stages, "
+                 f"{len(plain)} plain {plain[:3]} {extra}")
     report.check(not loose, "scan pins connected", " ".join(loose[:3]))
 
 

@@ -15,27 +15,33 @@ and full scan.
 *The distance tile placed (run P2): eight slice SRAMs in mirrored pairs on the
 north edge, the row memory on the south edge, the M6 reservation band shaded.*
 
-The design is **not signed off**. The partitions are placed; the top, clock
-trees, routing, GDS and the full sign-off have not been run.
+The design is **not signed off**. All three levels are placed (the top with
+the partitions' abstracts); clock trees, scan stitching, routing, GDS and the
+full sign-off have not been run.
+
+<img src="runs/dbc_top_place.png" alt="dbc_top placed" width="600">
+
+*The top placed (run T1): west tiles, propagation partition and east tiles in
+one row over the south strip with the four detection-list SRAMs.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile WNS +30.4 ps, propagation WNS +31.3 ps (placed, ideal clocks) | P2, P4 in `runs/runs.rst` |
-| Fabric clock | 400 MHz | not measured on a placed top | |
+| Core clock, setup at SS | 1.0 GHz | tile WNS +30.4 ps, propagation +31.3 ps, top +70.1 ps (placed, ideal clocks) | P2, P4, T1 in `runs/runs.rst` |
+| Fabric clock | 400 MHz | top WNS +70.1 ps over both clocks (placed, ideal clocks) | T1 |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
-| Placed cells | about 118,000 | tile 38,764, propagation 48,010; total estimated 216,000 | `runs/sizing.rst` |
-| SLVT share | at most 32% | tile 15.1%, propagation 13.0% | P2, P4 |
+| Placed cells | about 118,000 | tile 38,764, propagation 48,010, top 27,214 (13,227 taps); total 230,270 with four tiles | `runs/sizing.rst` |
+| SLVT share | at most 32% | tile 15.1%, propagation 13.0%, top 10.2% | P2, P4, T1 |
 | Utilization | tile 54%, propagation 46% | 53.3%, 45.8% | P2, P4 |
 | Scan chains | at most 1,200 flops | flops swapped to scan flops, chains not yet stitched | |
 | Static IR drop | 3% per rail | not run | |
-| Hold at FF | no violation | tile -0.0 ps, propagation +0.0 ps (before the tree) | P2, P4 |
+| Hold at FF | no violation | tile -0.0 ps, propagation +0.0 ps, top +2.2 ps (before the tree) | P2, P4, T1 |
 
 Placed core areas: tile 202.6 x 157.7 um (31,947 um2), propagation
-86.4 x 172.8 um (14,930 um2). The top is not placed yet.
+86.4 x 172.8 um (14,930 um2), top core 980.6 x 226.8 um (222,409 um2).
 
 ## Required tools
 
@@ -48,7 +54,7 @@ and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make bench` | `signoff run --only lock,design,bench` on every level |
+| `make bench` | `signoff run --only lock,design,bench,mutants` on every level |
 | `make early` | constraints of every level by `signoff run --early` |
 | `make check-floorplan-gpl` | tile global placement, floorplan and scan check, and the check's own failure on two bad inputs |
 | `make place-dbc_tile`, `make report-dbc_tile` | tile through placement, with its report and picture under `build/` |
@@ -69,10 +75,13 @@ Closed:
 
 Open:
 - The bench runs take 44 to 50 s together, above their 40 s budget.
+- Mutants: the top passes, the tile catches 24 of 30 and the propagation
+  partition 14 of 30 (bar 85%), listed in `signoff/pending`; no survivor has
+  been answered by a better test yet.
 - The placed total is about 1.8 times the planned 118,000 cells.
-- The top's placement with the partitions' abstracts, scan stitching, clock
-  trees, routing, GDS, sign-off, flat timing, coverage and mutants are not
-  done.
+- Scan stitching, clock trees, routing, GDS, sign-off, flat timing and
+  coverage are not done. The top's placement (T1) used the propagation
+  partition's view from before its reset register.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
