@@ -33,7 +33,7 @@ one row over the south strip with the four detection-list SRAMs.*
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
-| Placed cells | about 118,000 | tile 38,764, propagation 48,010, top 27,214 (13,227 taps); total 230,270 with four tiles | `runs/sizing.rst` |
+| Placed cells | about 118,000 | tile 38,764, propagation 48,010, top 27,214 (13,227 taps); total 230,280 with four tiles | `runs/sizing.rst` |
 | SLVT share | at most 32% | tile 15.1%, propagation 13.0%, top 10.2% | P2, P4, T1 |
 | Utilization | tile 54%, propagation 46% | 53.3%, 45.8% | P2, P4 |
 | Scan chains | at most 1,200 flops | flops swapped to scan flops, chains not yet stitched | |
