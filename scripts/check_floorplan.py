@@ -54,7 +54,7 @@ def top_edge(name):
 EXPECTED_EDGE = {"dbc_tile": tile_edge, "dbc_propagation": propagation_edge, "dbc_top": top_edge}
 
 # ============================================================================
-# Helpers
+# Report and geometry functions
 # ============================================================================
 
 
