@@ -32,8 +32,8 @@ and P3 is the global placer's density overflow at its last iteration (0.0998,
 shift mode (WNS +2,730 ps, +2,827 ps and +2,844 ps) and give the func
 figures in the bist mode. P4 is P3 with the partition reset registered at the
 port. T1 is the top placed with the placed partitions' abstracts (the tile
-of P2 and the propagation partition of P3, before its reset register), so its
-paths into the partitions rest on those views; it passes shift with
+of P2 and the propagation partition of P4, written from its database after the
+reset register), so its paths into the partitions rest on those views; it passes shift with
 +546.4 ps. Its 27,214 cells hold 13,227 taps and 2,810 flops, and the
 utilization counts the five partitions as macros. The records of the runs that decided something are
 ``sizing.rst``, ``placement_trial.rst`` and ``bench_reset_core.rst`` in this
@@ -68,3 +68,9 @@ Mutants were drawn by ``signoff run --only mutants`` on each level.
    dbc_tile          24 of 30 caught, 80% against 85%      listed in signoff/pending
    dbc_propagation   14 of 30 caught, 47% against 85%      listed in signoff/pending
    ================  ====================================  ========================================
+
+A global-route probe of the placed tile (P2, before the tree) overflowed by
+115, mostly on M4 (71), on the chain nets near x 94 to 105 um and y 42 to 66
+um, where the row-memory macro blocks M1 to M4 in the chain's corridor. The
+propagation partition's probe overflowed by 53. Neither level goes to
+detailed routing until the row memory is moved out of that corridor.

@@ -80,8 +80,13 @@ Open:
   been answered by a better test yet.
 - The placed total is about 1.8 times the planned 118,000 cells.
 - Scan stitching, clock trees, routing, GDS, sign-off, flat timing and
-  coverage are not done. The top's placement (T1) used the propagation
-  partition's view from before its reset register.
+  coverage are not done. A global-route probe of the placed tile overflows
+  by 115 on the chain nets beside the row memory, which must move before
+  routing.
+- The flow's own SDC gives paths from scan_en and test_mode 10 cycles for
+  setup and 9 for hold, so that the implementation does not size the shift
+  tree for 1 GHz. The sign-off modes hold both ports by case analysis and
+  carry no such exception; the flow exception has no proof yet.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
