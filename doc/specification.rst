@@ -987,8 +987,11 @@ The eight slice SRAMs stand in one row along the north edge of the tile, in
 four pairs whose pins face a shared channel. Together they are 8 x 16.72 =
 134 um wide, which leaves about 57 um of the tile width for the four channels
 that hold the collars and read registers. The chain runs from the far edge to
-the near edge beneath the macros, with each slice ORed in at its pair. The
-lanes, the row memory and the neighbor counts lie along the south edge near the
+the near edge beneath the macros, with each slice ORed in at its pair. The row
+memory stands in the same row between the second and third pairs, with its pins
+toward a channel of its own. On the south edge it blocked M1 to M4 in the
+chain's corridor, and a global-route probe of the placed tile overflowed beside
+it. The lanes and the neighbor counts lie along the south edge near the
 broadcast pins.
 
 Each signal group of a tile is placed on one edge. All four tiles use one

@@ -25,6 +25,7 @@ dbc_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(DBC_BUILD)/$(1)/reports \
   OBJECTS_DIR=$(DBC_BUILD)/$(1)/objects \
   NUM_CORES=$(NUM_CORES) \
+  SET_RC_TCL=$(DBC_ROOT)/flow/common/set_rc.tcl \
   DONT_USE_CELLS='$(DBC_DONT_USE)'
 
 # A script of our own on a level, with the level's settings in the
@@ -36,8 +37,8 @@ dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
 # ============================================================================
 
 define dbc_level_rules
-.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) report-$(1) \
-        abstract-$(1) check-floorplan-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) \
+        final-$(1) report-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
 
 synth-$(1):
 	$$(call dbc_orfs,$(1)) synth
@@ -51,16 +52,33 @@ gpl-$(1):
 place-$(1):
 	$$(call dbc_orfs,$(1)) place
 
+cts-$(1):
+	$$(call dbc_orfs,$(1)) cts
+
+grt-$(1):
+	$$(call dbc_orfs,$(1)) $(DBC_BUILD)/$(1)/results/5_1_grt.odb
+
+route-$(1):
+	$$(call dbc_orfs,$(1)) route
+
+final-$(1):
+	$$(call dbc_orfs,$(1)) finish
+
 # One session for each mode, so that no constraint of one mode stays behind
 # in the next.
-report-$(1): place-$(1)
-	$$(foreach mode,func shift bist,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/report.tcl,report_3_place_$$(mode),DBC_STAGE=3_place DBC_MODE=$$(mode)) && ) true
+report-$(1): final-$(1)
+	$$(foreach mode,func shift bist,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/report.tcl,report_6_final_$$(mode),DBC_STAGE=6_final DBC_MODE=$$(mode)) && ) true
 
-# Each corner's view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output.
-abstract-$(1): place-$(1)
-	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_slow,DBC_STAGE=3_place CORNERS=slow)
-	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_fast,DBC_STAGE=3_place CORNERS=fast)
+# Each corner's view is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output. Views are
+# copied into results only when their content changed, so that the top is
+# not rebuilt for nothing.
+abstract-$(1): final-$(1)
+	rm -rf $(DBC_BUILD)/$(1)/abstract && mkdir -p $(DBC_BUILD)/$(1)/abstract
+	$$(foreach corner,slow fast typical,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_$$(corner),DBC_STAGE=6_final CORNERS=$$(corner) DBC_ABSTRACT_DIR=$(DBC_BUILD)/$(1)/abstract) && ) true
+	for view in $(DBC_BUILD)/$(1)/abstract/$(1)*; do \
+	  cmp -s $$$$view $(DBC_BUILD)/$(1)/results/$$$$(basename $$$$view) || cp $$$$view $(DBC_BUILD)/$(1)/results/; \
+	done
 
 check-floorplan-$(1): place-$(1)
 	$$(call dbc_run,$(1),$(DBC_ROOT)/scripts/check_floorplan.py,check_floorplan,DBC_STAGE=3_place)
@@ -71,8 +89,9 @@ endef
 
 $(foreach level,$(DBC_LEVELS),$(eval $(call dbc_level_rules,$(level))))
 
-# The top is placed with the partitions' abstracts
-place-dbc_top floorplan-dbc_top gpl-dbc_top synth-dbc_top: | abstract-dbc_tile abstract-dbc_propagation
+# The top is built on the partitions' routed abstracts
+synth-dbc_top floorplan-dbc_top gpl-dbc_top place-dbc_top cts-dbc_top grt-dbc_top \
+route-dbc_top final-dbc_top: | abstract-dbc_tile abstract-dbc_propagation
 
 # ============================================================================
 # Floorplan check on a bad input

@@ -134,8 +134,8 @@ def check_macros(report, block, level):
         memories = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
         report.check(len(memories) == 1, "one row memory macro", str(len(memories)))
         for inst in memories:
-            report.check(inst.getBBox().yMin() - core.yMin() <= tolerance,
-                         "row memory on the south edge", inst.getName())
+            report.check(core.yMax() - inst.getBBox().yMax() <= tolerance,
+                         "row memory on the north edge, out of the chain corridor", inst.getName())
             report.check(inst.getOrient() in ("R0", "MY"), "row memory upright", inst.getOrient())
 
     if level == "dbc_propagation":

@@ -6,9 +6,9 @@ include = "signoff/dbc_propagation.limits.toml"
 design  = "designs/dbc_propagation.json"
 
 [files]
-synth = "build/dbc_propagation/1_synth.v"
-odb   = "build/dbc_propagation/6_final.odb"
-gds   = "build/dbc_propagation/6_final.gds"
+synth = "build/dbc_propagation/results/1_2_yosys.v"
+odb   = "build/dbc_propagation/results/6_final.odb"
+gds   = "build/dbc_propagation/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,9 +6,9 @@ include = "signoff/dbc_tile.limits.toml"
 design  = "designs/dbc_tile.json"
 
 [files]
-synth = "build/dbc_tile/1_synth.v"
-odb   = "build/dbc_tile/6_final.odb"
-gds   = "build/dbc_tile/6_final.gds"
+synth = "build/dbc_tile/results/1_2_yosys.v"
+odb   = "build/dbc_tile/results/6_final.odb"
+gds   = "build/dbc_tile/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,9 +6,9 @@ include = "signoff/dbc_top.limits.toml"
 design  = "designs/dbc_top.json"
 
 [files]
-synth = "build/dbc_top/1_synth.v"
-odb   = "build/dbc_top/6_final.odb"
-gds   = "build/dbc_top/6_final.gds"
+synth = "build/dbc_top/results/1_2_yosys.v"
+odb   = "build/dbc_top/results/6_final.odb"
+gds   = "build/dbc_top/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -42,15 +42,15 @@ model = ["sim/fakeram_256x128.v"]
 # Hardened partitions, timed by their own views at each corner
 [[macro]]
 name = "dbc_tile"
-lef  = "build/dbc_tile/dbc_tile.lef"
-gds  = "build/dbc_tile/6_final.gds"
-lib  = { SS = "build/dbc_tile/dbc_tile_SS.lib", TT = "build/dbc_tile/dbc_tile_TT.lib", FF = "build/dbc_tile/dbc_tile_FF.lib" }
+lef  = "build/dbc_tile/results/dbc_tile.lef"
+gds  = "build/dbc_tile/results/6_final.gds"
+lib  = { SS = "build/dbc_tile/results/dbc_tile_slow.lib", TT = "build/dbc_tile/results/dbc_tile_typical.lib", FF = "build/dbc_tile/results/dbc_tile_fast.lib" }
 
 [[macro]]
 name = "dbc_propagation"
-lef  = "build/dbc_propagation/dbc_propagation.lef"
-gds  = "build/dbc_propagation/6_final.gds"
-lib  = { SS = "build/dbc_propagation/dbc_propagation_SS.lib", TT = "build/dbc_propagation/dbc_propagation_TT.lib", FF = "build/dbc_propagation/dbc_propagation_FF.lib" }
+lef  = "build/dbc_propagation/results/dbc_propagation.lef"
+gds  = "build/dbc_propagation/results/6_final.gds"
+lib  = { SS = "build/dbc_propagation/results/dbc_propagation_slow.lib", TT = "build/dbc_propagation/results/dbc_propagation_typical.lib", FF = "build/dbc_propagation/results/dbc_propagation_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -24,18 +24,24 @@ close $source_sdc
 close $view_sdc
 
 load_design $stage.odb abstract_$corner.sdc
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Timing view of this corner alone
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  $::env(DBC_ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # Physical view
 # Every used layer is blocked over the whole partition, except the reserved
 # M6 band, where the top may route between the supply straps.
 if {$corner eq "slow"} {
-  set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(DBC_ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
   lassign $::env(DBC_BAND_SPAN) band_low band_high
   set handle [open $lef_file]

@@ -28,3 +28,9 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export PDN_TCL                = $(DBC_FLOW)/common/pdn.tcl
 export POST_PDN_TCL           = $(DBC_FLOW)/common/route_band.tcl
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export DBC_SCAN_CHAINS        = core_clk {0 1 2 3 4 5 6 7}

@@ -49,5 +49,21 @@ export SKIP_LAST_GASP         = 1
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(DBC_FLOW)/common/gate.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DBC_FLOW)/common/global_place_post.tcl
 export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DBC_FLOW)/common/post_cts.tcl
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+export USE_FILL               = 1
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYPICAL_VIEWS)

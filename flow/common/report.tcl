@@ -76,9 +76,22 @@ line $out [format "Utilization          %.3f" [expr {($cell_area + $macro_area) 
 # Timing
 # ============================================================================
 
+# Extracted parasitics on a routed level, estimates before that. Once the
+# tree is built, the constraints time the clock as propagated.
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
+}
+
 # The mode's own constraints, with the flow's functional SDC standing in
 # while a level has none.
-estimate_parasitics -placement
 set sdc $::env(DBC_ROOT)/constraints/$::env(DESIGN_NAME).$mode.sdc
 if {![file exists $sdc]} {
   set sdc $::env(DBC_FLOW_SDC)

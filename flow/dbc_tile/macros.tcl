@@ -30,17 +30,36 @@ set slice_master [[lindex $slices 0 1] getMaster]
 set macro_width [expr {double([$slice_master getWidth]) / $dbu}]
 set macro_height [expr {double([$slice_master getHeight]) / $dbu}]
 
+# Row memory
+set row_memory {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend row_memory $inst
+  }
+}
+if {[llength $row_memory] != 1} {
+  utl::error FLW 934 "Expected one row memory macro, found [llength $row_memory]."
+}
+set row_memory [lindex $row_memory 0]
+set memory_width [expr {double([[$row_memory getMaster] getWidth]) / $dbu}]
+set memory_height [expr {double([[$row_memory getMaster] getHeight]) / $dbu}]
+
 # Row along the north edge
 # Each pair is a mirrored macro, a pin channel and an upright macro, so both
 # macros' pins face the channel that holds their collars. Backs of adjacent
 # pairs are a narrow gap apart, and the row stands a little clear of the side
 # edges so that the edge pins beside it can reach M5. Both gaps are narrower
 # than the row halo, so that no row segment is left in them.
+# The row memory stands in the same row between the second and third pairs,
+# with its pins facing a channel of its own. On the south edge it blocked M1
+# to M4 in the chain corridor, and global routing overflowed beside it.
 # The channels carry no density blockage, because the detailed placer treats
 # a partial blockage as a full one and then has no room for the collars.
 set edge_gap 0.864
 set pair_gap 1.728
-set channel [expr {($core_right - $core_left - 8 * $macro_width - 3 * $pair_gap - 2 * $edge_gap) / 4}]
+set memory_channel 6.912
+set channel [expr {($core_right - $core_left - 8 * $macro_width - $memory_width - $memory_channel \
+  - 4 * $pair_gap - 2 * $edge_gap) / 4}]
 set channel [expr {floor($channel / 0.432) * 0.432}]
 if {$channel < 6.0} {
   utl::error FLW 932 [format "Pin channels of %.2f um are too narrow for the collars." $channel]
@@ -51,6 +70,8 @@ lassign $::env(DBC_CHAIN_SPAN) chain_low chain_high
 if {$row_bottom - $::env(MACRO_ROWS_HALO_Y) < $chain_high} {
   utl::error FLW 933 "The slice row reaches down into the chain pin span."
 }
+set memory_bottom [expr {$core_top - $memory_height}]
+set memory_bottom [expr {floor($memory_bottom / 0.048 + 1e-6) * 0.048}]
 
 set x [expr {$core_left + $edge_gap}]
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -60,24 +81,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$x + $macro_width + $channel}]
   place_macro -macro_name [$second getName] -location [list $x $row_bottom] -orientation R0
   set x [expr {$x + $macro_width + $pair_gap}]
-}
-
-# Row memory
-# It stands on the south edge in the middle, beside the lanes that it loads.
-set row_memory {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    lappend row_memory $inst
+  if {$pair == 1} {
+    set x [expr {$x + $memory_channel}]
+    place_macro -macro_name [$row_memory getName] -location [list $x $memory_bottom] -orientation R0
+    set x [expr {$x + $memory_width + $pair_gap}]
   }
 }
-if {[llength $row_memory] != 1} {
-  utl::error FLW 934 "Expected one row memory macro, found [llength $row_memory]."
-}
-set memory_width [expr {double([[[lindex $row_memory 0] getMaster] getWidth]) / $dbu}]
-set memory_x [expr {($core_left + $core_right - $memory_width) / 2}]
-set memory_x [expr {round($memory_x / 0.432) * 0.432}]
-place_macro -macro_name [[lindex $row_memory 0] getName] -location [list $memory_x $core_bottom] \
-  -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -7,7 +7,7 @@ export DESIGN_NICKNAME        = dbc_top
 
 include $(DBC_ROOT)/flow/common/platform.mk
 
-# The partitions enter as their placed abstracts, so only the top's own
+# The partitions enter as their routed abstracts, so only the top's own
 # RTL is read.
 export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) \
                                 $(sort $(wildcard $(DBC_ROOT)/rtl/top/*.sv))
@@ -21,6 +21,8 @@ DBC_VIEWS                     = $(foreach level,$(DBC_PARTITIONS),$(DBC_BUILD)/$
 export DBC_MACRO_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export DBC_SLOW_VIEWS         = $(addsuffix _slow.lib,$(DBC_VIEWS))
 export DBC_FAST_VIEWS         = $(addsuffix _fast.lib,$(DBC_VIEWS))
+export DBC_TYPICAL_VIEWS      = $(addsuffix _typical.lib,$(DBC_VIEWS))
+export ADDITIONAL_GDS         = $(foreach level,$(DBC_PARTITIONS),$(DBC_BUILD)/$(level)/results/6_final.gds)
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(addsuffix .lef,$(DBC_VIEWS))
 export ADDITIONAL_LIBS        = $(DBC_MACRO_LIBS) $(DBC_SLOW_VIEWS)
 
@@ -45,3 +47,10 @@ export PDN_TCL                = $(DBC_FLOW)/dbc_top/pdn.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.50
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The partitions' chains pass through the top on scan bits 0 to 39.
+export DBC_SCAN_CHAINS        = core_clk {40 41} fabric_clk {42}

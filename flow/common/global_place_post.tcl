@@ -1,0 +1,6 @@
+# ============================================================================
+# global_place_post.tcl : scan stitching and checks after global placement
+# ============================================================================
+
+source $::env(DBC_FLOW)/common/scan_stitch.tcl
+source $::env(DBC_FLOW)/common/gate.tcl
