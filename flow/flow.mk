@@ -11,6 +11,10 @@ NUM_CORES     ?= 4
 export QT_QPA_PLATFORM = offscreen
 DBC_LEVELS    := dbc_tile dbc_propagation dbc_top
 
+# Partition views come from the routed database. The top can start from
+# views of the built tree (4_cts), whose latency differs by some tens of ps.
+DBC_ABSTRACT_STAGE ?= 6_final
+
 # The platform sets its own list, so this one must come from the command
 # line. DFFHQx4 has no scan twin.
 DBC_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -73,9 +77,9 @@ report-$(1): final-$(1)
 # corners loaded the fast view takes the slow clock-to-output. Views are
 # copied into results only when their content changed, so that the top is
 # not rebuilt for nothing.
-abstract-$(1): final-$(1)
+abstract-$(1): $(if $(filter 6_final,$(DBC_ABSTRACT_STAGE)),final-$(1),cts-$(1))
 	rm -rf $(DBC_BUILD)/$(1)/abstract && mkdir -p $(DBC_BUILD)/$(1)/abstract
-	$$(foreach corner,slow fast typical,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_$$(corner),DBC_STAGE=6_final CORNERS=$$(corner) DBC_ABSTRACT_DIR=$(DBC_BUILD)/$(1)/abstract) && ) true
+	$$(foreach corner,slow fast typical,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_$$(corner),DBC_STAGE=$(DBC_ABSTRACT_STAGE) CORNERS=$$(corner) DBC_ABSTRACT_DIR=$(DBC_BUILD)/$(1)/abstract) && ) true
 	for view in $(DBC_BUILD)/$(1)/abstract/$(1)*; do \
 	  cmp -s $$$$view $(DBC_BUILD)/$(1)/results/$$$$(basename $$$$view) || cp $$$$view $(DBC_BUILD)/$(1)/results/; \
 	done

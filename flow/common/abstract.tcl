@@ -27,15 +27,51 @@ load_design $stage.odb abstract_$corner.sdc
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+set clock_tree_built [expr {![string match 3_* $stage]}]
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
 # Timing view of this corner alone
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $::env(DBC_ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set lib_file $::env(DBC_ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $lib_file
+
+# Insertion delay
+# The clock pin gets the tree's mean arrival at the port registers as its
+# clock tree path, so that the top's tree builder clocks the partition pin
+# that much earlier than the top's own registers.
+if {$clock_tree_built} {
+  source /opt/signoff/sdc.tcl
+  set insertion [mean_clock_arrival core_clk]
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1([pn]s)"} $text -> unit]} {
+    utl::error FLW 961 "No time unit in $lib_file."
+  }
+  set value [expr {$unit eq "ns" ? $insertion / 1000.0 : $insertion}]
+  set arcs ""
+  foreach type {max_clock_tree_path min_clock_tree_path} {
+    append arcs [format {
+      timing() {
+        timing_type : %s;
+        timing_sense : positive_unate;
+        cell_rise(scalar) { values("%.4f"); }
+        cell_fall(scalar) { values("%.4f"); }
+      }} $type $value $value]
+  }
+  if {![regsub {(pin\s*\(\s*"?core_clk"?\s*\)\s*\{)} $text "\\1$arcs" text]} {
+    utl::error FLW 962 "No core_clk pin in $lib_file."
+  }
+  set handle [open $lib_file w]
+  puts -nonewline $handle $text
+  close $handle
+  utl::info FLW 963 [format "Insertion delay %.1f ps written to the %s view." $insertion $corner]
+}
 
 # Physical view
 # Every used layer is blocked over the whole partition, except the reserved

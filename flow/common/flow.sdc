@@ -13,10 +13,13 @@ foreach port $test_ports {
   unset_case_analysis $port
 }
 
-# Both ports change only in shift, where the clock period is 10 ns. Their
-# setup is given ten core periods here, so that repair does not size the
-# scan enable tree for 1 GHz, while hold stays checked on every path.
-if {[llength $test_ports] > 0} {
-  set_multicycle_path 10 -setup -from $test_ports
-  set_multicycle_path 9 -hold -from $test_ports
+# Both ports change only in shift, where the clock period is 10 ns. The flow
+# gives them the whole core period from the port, in place of the scan
+# budget, so that repair sizes the scan enable tree without an exception.
+set add {}
+foreach clock {core_clk fabric_clk} {
+  if {[llength [get_clocks -quiet $clock]] && [llength $test_ports]} {
+    set_input_delay 0 -clock $clock {*}$add $test_ports
+    set add -add_delay
+  }
 }

@@ -59,7 +59,7 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DBC_FLOW)/common/post_cts.tcl
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 
 # ============================================================================
 # Routing and finishing

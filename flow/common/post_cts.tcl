@@ -3,11 +3,18 @@
 # ============================================================================
 
 # Port delays count from the mean clock arrival at the port registers, which
-# is known only once the tree is built.
+# is known only once the tree is built. The flow sources this hook inside a
+# procedure, so the constraints are read at global level, where they keep
+# their variables.
 set ::clock_tree_built 1
-source $::env(DBC_FLOW_SDC)
+uplevel #0 [list source $::env(DBC_FLOW_SDC)]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold buffers
+# The don't-use list bars every xp cell, and with them the delay cells
+# HB1xp67 to HB4xp67. These are freed for the repair after the tree, where
+# one delay cell does the work of several buffers on the scan paths.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
