@@ -142,8 +142,8 @@ def check_macros(report, block, level):
         labels = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
         report.check(len(labels) == 1, "one label macro", str(len(labels)))
         for inst in labels:
-            report.check(inst.getBBox().yMin() - core.yMin() <= tolerance,
-                         "label macro on the south edge", inst.getName())
+            report.check(core.yMax() - inst.getBBox().yMax() <= tolerance,
+                         "label macro on the north edge, out of the chain corridor", inst.getName())
             report.check(inst.getOrient() in ("R0", "MY"), "label macro upright", inst.getOrient())
 
     if level == "dbc_top":
