@@ -168,4 +168,14 @@ specifications hold it.
                     completes on the bus, and the write is    phase until the release
                     lost or the read returns a reset value.   (Donnerpass-DBC interface
                                                               specification, section 1.1).
+
+   DR-15  medium    The tile's row memory and the             Both SRAMs move to the north edge,      Global route of the tile     open
+                    propagation partition's label memory      the row memory into the slice row       and the propagation
+                    stand on the south edge, inside the       with a pin channel of its own. The      partition
+                    corridor of 1,027 chain nets between      tile is widened (aspect 1.55) so that
+                    the west and east edges. They block M1    the slice channels stay near 15 um
+                    to M4 there, and global routing of the    (Donnerpass-DBC specification,
+                    placed tile overflowed by 115 beside      sections 10.3 and 10.4).
+                    the row memory, and of the propagation
+                    partition by 56 beside the label memory.
    =====  ========  ========================================  ======================================  ===========================  =========

@@ -145,8 +145,8 @@ the port list.
    ``bist_fail``          out  1      core      some macro failed
    ``test_mode``          in   1      static    scan test mode
    ``scan_en``            in   1      static    scan shift enable
-   ``scan_in``            in   43     shift     scan chain inputs
-   ``scan_out``           out  43     shift     scan chain outputs
+   ``scan_in``            in   44     shift     scan chain inputs
+   ``scan_out``           out  44     shift     scan chain outputs
    =====================  ===  =====  ========  ============================================
 
 The external delay budgets are given below. Each budget applies to the input

@@ -810,9 +810,13 @@ and one ``scan_out`` bit, as listed below, and gates the partitions'
    u_tile_east_near  core    8       23:16                      9,600
    u_tile_east_far   core    8       31:24                      9,600
    u_propagation     core    8       39:32                      9,600
-   dbc_top           core    2       41:40                      2,400
-   dbc_top           fabric  1       42                         1,200
+   dbc_top           core    3       42:40                      3,600
+   dbc_top           fabric  1       43                         1,200
    ================  ======  ======  =========================  =============
+
+The first synthesis of the top gave 2,504 core-domain flops and 302
+fabric-domain flops, so the top has three core chains, not the two first
+planned, and 44 scan bits in all.
 
 The propagation partition is the tightest. Its visited, member, core and
 frontier vectors (4 x 1,024 bits), its two chain input registers (2 x 1,027)
@@ -1017,8 +1021,9 @@ pins line up with the nets that pass over it to the far tile.
 --------------------------
 
 The propagation partition keeps the visited, core, member and frontier vectors
-in columns between its west and east chain pins, with the label SRAM at its
-south edge. Each side edge (127 um) carries one chain and the frontier and
+in columns between its west and east chain pins, with the label SRAM at the
+middle of its north edge. On the south edge the SRAM blocked M1 to M4 in the
+corridor between the chain pins, and global routing overflowed beside it. Each side edge (127 um) carries one chain and the frontier and
 status nets of two tiles, as listed below.
 
 .. table:: Propagation pins on each side edge

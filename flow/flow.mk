@@ -32,6 +32,12 @@ dbc_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SET_RC_TCL=$(DBC_ROOT)/flow/common/set_rc.tcl \
   DONT_USE_CELLS='$(DBC_DONT_USE)'
 
+# Results whose inputs kept their content are kept, whatever their dates
+dbc_stamp = python3 $(DBC_ROOT)/scripts/stage_stamp.py $(1) --build $(DBC_BUILD) \
+  $(if $(filter dbc_top,$(1)),--views $(DBC_TOP_VIEWS))
+DBC_TOP_VIEWS = $(foreach level,dbc_tile dbc_propagation,$(addprefix $(DBC_BUILD)/$(level)/results/, \
+  $(level).lef $(level)_slow.lib $(level)_fast.lib $(level)_typical.lib 6_final.gds))
+
 # A script of our own on a level, with the level's settings in the
 # environment: $(1) level, $(2) script, $(3) log name, $(4) more settings
 dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
@@ -45,27 +51,35 @@ define dbc_level_rules
         final-$(1) report-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
 
 synth-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) synth
 
 floorplan-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) floorplan
 
 gpl-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) 3_3_place_gp
 
 place-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) place
 
 cts-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) cts
 
 grt-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) $(DBC_BUILD)/$(1)/results/5_1_grt.odb
 
 route-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) route
 
 final-$(1):
+	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) finish
 
 # One session for each mode, so that no constraint of one mode stays behind

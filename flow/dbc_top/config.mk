@@ -53,4 +53,4 @@ export PLACE_DENSITY          = 0.50
 # ============================================================================
 
 # The partitions' chains pass through the top on scan bits 0 to 39.
-export DBC_SCAN_CHAINS        = core_clk {40 41} fabric_clk {42}
+export DBC_SCAN_CHAINS        = core_clk {40 41 42} fabric_clk {43}

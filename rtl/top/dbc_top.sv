@@ -37,8 +37,8 @@ module dbc_top (
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [42:0] scan_in,
-  output logic [42:0] scan_out
+  input  logic [43:0] scan_in,
+  output logic [43:0] scan_out
 );
 
   // The partitions are instantiated without overrides, so this value must
@@ -559,11 +559,11 @@ module dbc_top (
   // Scan outputs
   // ==========================================================================
 
-  // The top's own chains (bits 40 to 42) are stitched by the flow, so their
+  // The top's own chains (bits 40 to 43) are stitched by the flow, so their
   // outputs are tied low here.
-  logic [42:0] chain_out;
+  logic [43:0] chain_out;
 
-  assign chain_out = {3'b000, propagation_scan_out, tile_scan_out[3], tile_scan_out[2], tile_scan_out[1], tile_scan_out[0]};
-  assign scan_out  = chain_out & {43{scan_en}};
+  assign chain_out = {4'b0000, propagation_scan_out, tile_scan_out[3], tile_scan_out[2], tile_scan_out[1], tile_scan_out[0]};
+  assign scan_out  = chain_out & {44{scan_en}};
 
 endmodule

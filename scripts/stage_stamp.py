@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stage_stamp.py : redo flow stages by input content, not date
+# ============================================================================
+
+import argparse
+import hashlib
+import json
+import os
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Stage prefixes of the flow's results and logs, in order. The first
+# stage also writes a few results without a prefix.
+STAGES = ["1_", "2_", "3_", "4_", "5_", "6_"]
+SYNTH_EXTRAS = ("clock_period.txt", "mem.json")
+
+RTL_FOLDERS = {"dbc_tile": "tile", "dbc_propagation": "propagation", "dbc_top": "top"}
+
+# Scripts that only report, check or write views change no layout
+REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl"}
+
+
+def digest(paths, optional=()):
+    hasher = hashlib.sha256()
+    for path in sorted(set(paths) | set(optional)):
+        hasher.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
+        if path.is_file():
+            hasher.update(path.read_bytes())
+        elif path in optional:
+            hasher.update(b"absent")
+        else:
+            sys.exit(f"stage_stamp: missing input {path}")
+    return hasher.hexdigest()
+
+
+def files(*patterns):
+    found = []
+    for pattern in patterns:
+        found.extend(path for path in ROOT.glob(pattern) if path.is_file())
+    return found
+
+
+def stage_files(build, prefixes):
+    found = []
+    for folder in ("results", "logs", "reports"):
+        directory = build / folder
+        if directory.is_dir():
+            for path in directory.iterdir():
+                if any(path.name.startswith(prefix) for prefix in prefixes):
+                    found.append(path)
+                elif "1_" in prefixes and folder == "results" and path.name in SYNTH_EXTRAS:
+                    found.append(path)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--views", nargs="*", default=[],
+                        help="partition views that the level's layout reads")
+    args = parser.parse_args()
+
+    level = args.level
+    build = Path(args.build) / level
+    rtl = files("rtl/common/*.sv", f"rtl/{RTL_FOLDERS[level]}/*.sv")
+    settings = files("flow/common/*.mk", f"flow/{level}/config.mk",
+                     f"constraints/{level}.*", "flow/common/flow.sdc")
+    scripts = [path for path in files("flow/common/*.tcl", f"flow/{level}/*.tcl")
+               if path.name not in REPORT_SCRIPTS]
+    views = [Path(view) for view in args.views]
+
+    stamp = {
+        "synth": digest(rtl + settings),
+        "layout": digest(rtl + settings + scripts, views),
+    }
+    stamp_file = build / "stamp.json"
+    previous = json.loads(stamp_file.read_text()) if stamp_file.is_file() else {}
+
+    if previous.get("synth") != stamp["synth"]:
+        stale = stage_files(build, STAGES)
+        reason = "sources or settings changed"
+    elif previous.get("layout") != stamp["layout"]:
+        stale = stage_files(build, STAGES[1:])
+        reason = "flow scripts or partition views changed"
+    else:
+        stale = []
+        reason = ""
+
+    for path in stale:
+        path.unlink()
+    if stale:
+        print(f"stage_stamp: {level}: {reason}, {len(stale)} stage files removed")
+
+    # Results that are still current are dated after every input and in
+    # stage order, so that make redoes nothing on a fresh checkout.
+    inputs = rtl + settings + scripts + [view for view in views if view.is_file()]
+    newest = max(path.stat().st_mtime for path in inputs)
+    moment = max(newest, time.time() - 3600) + 1
+    for prefix in STAGES:
+        for path in sorted(stage_files(build, [prefix])):
+            os.utime(path, (moment, moment))
+        moment += 1
+
+    build.mkdir(parents=True, exist_ok=True)
+    stamp_file.write_text(json.dumps(stamp, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
