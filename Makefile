@@ -6,6 +6,8 @@ LEVELS  := dbc_tile dbc_propagation dbc_top
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include scripts/checks_sim.mk
+include scripts/checks_timing.mk
 
 .PHONY: all cases bench early ci signoff lock
 
@@ -27,7 +29,7 @@ lock:
 
 bench:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
 	done
 
 # The top's early netlist holds the partitions as black boxes, so that it
@@ -72,3 +74,17 @@ check-floorplan-gpl: gpl-dbc_tile
 # ----------------------------------------------------------------------------
 
 ci: bench early check-floorplan-gpl
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. The partitions build side by side.
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) -j2 final-dbc_tile final-dbc_propagation && \
+	$(MAKE) final-dbc_top report-dbc_tile report-dbc_propagation report-dbc_top && \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done && \
+	$(MAKE) checks-sim flat-timing slvt-share utilization && \
+	echo "make signoff: $$(( $$(date +%s) - start )) s"

@@ -20,9 +20,9 @@ export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) 
 export DBC_PLACE_GROWTH       = 1.18
 # The row memory shares the north row with the slices. At an aspect of 1.3
 # that left pin channels of 8.6 um, in which global routing overflowed, so
-# the tile is wider and keeps channels of about 15 um.
+# the tile is wider and keeps channels of about 14 um.
 export DBC_UTILIZATION        = 0.52
-export DBC_ASPECT             = 1.55
+export DBC_ASPECT             = 1.6
 export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_tile/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_tile/macros.tcl
 

@@ -58,8 +58,13 @@ set memory_height [expr {double([[$row_memory getMaster] getHeight]) / $dbu}]
 set edge_gap 0.864
 set pair_gap 1.728
 set memory_channel 6.912
+
+# The 259 frontier and status pins lie on the west edge beside the row and
+# turn to M3 and M5 there. With the row 0.9 um off that edge, global routing
+# overflowed by 100 along it, so the west gap is wider.
+set west_gap 8.64
 set channel [expr {($core_right - $core_left - 8 * $macro_width - $memory_width - $memory_channel \
-  - 4 * $pair_gap - 2 * $edge_gap) / 4}]
+  - 4 * $pair_gap - $edge_gap - $west_gap) / 4}]
 set channel [expr {floor($channel / 0.432) * 0.432}]
 if {$channel < 6.0} {
   utl::error FLW 932 [format "Pin channels of %.2f um are too narrow for the collars." $channel]
@@ -73,7 +78,7 @@ if {$row_bottom - $::env(MACRO_ROWS_HALO_Y) < $chain_high} {
 set memory_bottom [expr {$core_top - $memory_height}]
 set memory_bottom [expr {floor($memory_bottom / 0.048 + 1e-6) * 0.048}]
 
-set x [expr {$core_left + $edge_gap}]
+set x [expr {$core_left + $west_gap}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set first [lindex $slices [expr {2 * $pair}] 1]
   set second [lindex $slices [expr {2 * $pair + 1}] 1]
