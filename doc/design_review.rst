@@ -172,10 +172,10 @@ specifications hold it.
    DR-15  medium    The tile's row memory and the             Both SRAMs move to the north edge,      Global route of the tile     open
                     propagation partition's label memory      the row memory into the slice row       and the propagation
                     stand on the south edge, inside the       with a pin channel of its own. The      partition
-                    corridor of 1,027 chain nets between      tile is widened (aspect 1.55) so that
-                    the west and east edges. They block M1    the slice channels stay near 15 um
-                    to M4 there, and global routing of the    (Donnerpass-DBC specification,
-                    placed tile overflowed by 115 beside      sections 10.3 and 10.4).
-                    the row memory, and of the propagation
-                    partition by 56 beside the label memory.
+                    corridor of 1,027 chain nets between      tile is widened (aspect 1.6) so that
+                    the west and east edges. They block M1    the slice channels stay near 14 um,
+                    to M4 there, and global routing of the    and the row starts 8.64 um from the
+                    placed tile overflowed by 115 beside      west edge, where the frontier pins
+                    the row memory, and of the propagation    turn (Donnerpass-DBC specification,
+                    partition by 56 beside the label memory.  sections 10.3 and 10.4).
    =====  ========  ========================================  ======================================  ===========================  =========
