@@ -123,3 +123,14 @@ check-floorplan-bad: place-dbc_tile
 	$(call dbc_run,dbc_tile,$(DBC_ROOT)/flow/common/rotate_macro.tcl,bad_macro,DBC_STAGE=3_place)
 	! $(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_bad_macro,DBC_STAGE=bad_macro)
 	! $(call dbc_run,dbc_tile,$(DBC_ROOT)/scripts/check_floorplan.py,check_bad_layer,DBC_STAGE=3_place MAX_ROUTING_LAYER=M7)
+
+# ============================================================================
+# Clock arrival at the partition pins
+# ============================================================================
+
+# One session for each corner, as the partitions' views are written
+DBC_CLOCK_STAGE ?= 6_final
+
+.PHONY: clock-report
+clock-report:
+	$(foreach corner,slow fast,$(call dbc_run,dbc_top,$(DBC_ROOT)/flow/common/clock_report.tcl,clock_report_$(corner),DBC_STAGE=$(DBC_CLOCK_STAGE) CORNERS=$(corner)) && ) true

@@ -6,6 +6,8 @@
 # is known only once the tree is built. The flow sources this hook inside a
 # procedure, so the constraints are read at global level, where they keep
 # their variables.
+set_propagated_clock [all_clocks]
+source $::env(DBC_FLOW)/common/clock_balance.tcl
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(DBC_FLOW_SDC)]
 estimate_parasitics -placement
