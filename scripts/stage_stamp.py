@@ -20,6 +20,9 @@ SYNTH_EXTRAS = ("clock_period.txt", "mem.json")
 
 RTL_FOLDERS = {"dbc_tile": "tile", "dbc_propagation": "propagation", "dbc_top": "top"}
 
+# Settings that synthesis does not read
+LAYOUT_SETTINGS = {"layout.mk"}
+
 # Scripts that only report, check or write views change no layout
 REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl"}
 
@@ -68,15 +71,17 @@ def main():
     level = args.level
     build = Path(args.build) / level
     rtl = files("rtl/common/*.sv", f"rtl/{RTL_FOLDERS[level]}/*.sv")
-    settings = files("flow/common/*.mk", f"flow/{level}/config.mk",
-                     f"constraints/{level}.*", "flow/common/flow.sdc")
+    settings = [path for path in files("flow/common/*.mk", f"flow/{level}/config.mk",
+                                       f"constraints/{level}.*", "flow/common/flow.sdc")
+                if path.name not in LAYOUT_SETTINGS]
+    settings_after = files(*(f"flow/common/{name}" for name in LAYOUT_SETTINGS))
     scripts = [path for path in files("flow/common/*.tcl", f"flow/{level}/*.tcl")
                if path.name not in REPORT_SCRIPTS]
     views = [Path(view) for view in args.views]
 
     stamp = {
         "synth": digest(rtl + settings),
-        "layout": digest(rtl + settings + scripts, views),
+        "layout": digest(rtl + settings + settings_after + scripts, views),
     }
     stamp_file = build / "stamp.json"
     previous = json.loads(stamp_file.read_text()) if stamp_file.is_file() else {}
@@ -98,7 +103,7 @@ def main():
 
     # Results that are still current are dated after every input and in
     # stage order, so that make redoes nothing on a fresh checkout.
-    inputs = rtl + settings + scripts + [view for view in views if view.is_file()]
+    inputs = rtl + settings + settings_after + scripts + [view for view in views if view.is_file()]
     newest = max(path.stat().st_mtime for path in inputs)
     moment = max(newest, time.time() - 3600) + 1
     for prefix in STAGES:

@@ -52,20 +52,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DBC_FLOW)/common/global_place_post.tcl
 export SETUP_SLACK_MARGIN     = 0
 
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(DBC_FLOW)/common/post_cts.tcl
-export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
-export DBC_BALANCE_CELL       = BUFx4_ASAP7_75t_L
-export DBC_BALANCE_STEP       = 22
-
-# ============================================================================
-# Routing and finishing
-# ============================================================================
-
-export USE_FILL               = 1
-export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYPICAL_VIEWS)
+# Stages after placement
+include $(DBC_FLOW)/common/layout.mk

@@ -1,0 +1,24 @@
+# ============================================================================
+# layout.mk : clock tree, routing and finishing settings
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DBC_FLOW)/common/post_cts.tcl
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export DBC_BALANCE_CELL       = BUFx4_ASAP7_75t_L
+export DBC_BALANCE_STEP       = 22
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+# The tile's global route came down to an overflow of 5 on M4 after the
+# stock 30 congestion iterations, still falling, so it gets more of them.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export USE_FILL               = 1
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYPICAL_VIEWS)
