@@ -20,5 +20,4 @@ export DBC_BALANCE_STEP       = 22
 # The tile's global route came down to an overflow of 5 on M4 after the
 # stock 30 congestion iterations, still falling, so it gets more of them.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-export USE_FILL               = 1
 export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYPICAL_VIEWS)
