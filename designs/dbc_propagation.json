@@ -52,6 +52,7 @@
       "tb/dbc_tb_label_sink.sv",
       "tb/dbc_tb_port_monitor.sv",
       "tb/dbc_tb_stream_source.sv",
+      "tb/dbc_tb_reference.sv",
       "tb/dbc_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,8 @@
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=5",
       "+test=bist",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=distance +seed=6"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_propagation"
