@@ -83,8 +83,8 @@ ci: bench early check-floorplan-gpl
 # project's own checks. The partitions build side by side.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) -j2 final-dbc_tile final-dbc_propagation && \
-	$(MAKE) final-dbc_top report-dbc_tile report-dbc_propagation report-dbc_top && \
+	$(MAKE) -j2 eco-dbc_tile eco-dbc_propagation && \
+	$(MAKE) eco-dbc_top report-dbc_tile report-dbc_propagation report-dbc_top && \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done && \
 	$(MAKE) checks-sim flat-timing slvt-share utilization && \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"

@@ -48,7 +48,7 @@ dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
 
 define dbc_level_rules
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) \
-        final-$(1) report-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
+        final-$(1) eco-$(1) report-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
 
 synth-$(1):
 	$$(call dbc_stamp,$(1))
@@ -82,16 +82,25 @@ final-$(1):
 	$$(call dbc_stamp,$(1))
 	$$(call dbc_orfs,$(1)) finish
 
+# The ECO repairs the routed database and writes the fill stage again, from
+# which the flow's final report and GDS are redone.
+eco-$(1): final-$(1) $(DBC_BUILD)/$(1)/logs/6_eco.log
+
+$(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb
+	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco.tcl,6_eco)
+	$$(call dbc_orfs,$(1)) do-6_report do-gds
+	touch $$@
+
 # One session for each mode, so that no constraint of one mode stays behind
 # in the next.
-report-$(1): final-$(1)
+report-$(1): eco-$(1)
 	$$(foreach mode,func shift bist,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/report.tcl,report_6_final_$$(mode),DBC_STAGE=6_final DBC_MODE=$$(mode)) && ) true
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output. Views are
 # copied into results only when their content changed, so that the top is
 # not rebuilt for nothing.
-abstract-$(1): $(if $(filter 6_final,$(DBC_ABSTRACT_STAGE)),final-$(1),cts-$(1))
+abstract-$(1): $(if $(filter 6_final,$(DBC_ABSTRACT_STAGE)),eco-$(1),cts-$(1))
 	rm -rf $(DBC_BUILD)/$(1)/abstract && mkdir -p $(DBC_BUILD)/$(1)/abstract
 	$$(foreach corner,slow fast typical,$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/abstract.tcl,abstract_$$(corner),DBC_STAGE=$(DBC_ABSTRACT_STAGE) CORNERS=$$(corner) DBC_ABSTRACT_DIR=$(DBC_BUILD)/$(1)/abstract) && ) true
 	for view in $(DBC_BUILD)/$(1)/abstract/$(1)*; do \
