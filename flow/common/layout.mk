@@ -17,7 +17,5 @@ export DBC_BALANCE_STEP       = 22
 # Routing and finishing
 # ============================================================================
 
-# The tile's global route came down to an overflow of 5 on M4 after the
-# stock 30 congestion iterations, still falling, so it gets more of them.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose $(DBC_GRT_ARGS)
 export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYPICAL_VIEWS)

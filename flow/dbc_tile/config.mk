@@ -31,3 +31,12 @@ export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_tile/macros.tcl
 # ============================================================================
 
 export PLACE_DENSITY          = 0.62
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global routing ends with two gcells in the slice channels at an overflow
+# of 1, where macro pins leave no horizontal track (100 congestion
+# iterations did not clear them). The detailed router takes them.
+export DBC_GRT_ARGS           = -allow_congestion
