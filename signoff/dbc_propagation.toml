@@ -76,3 +76,11 @@ reason = "the flow replaces flops by scan flops and stitches the chains, and the
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition has no reset synchronizer or other logic that test mode switches; the port keeps the partitions' test interfaces alike"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis renamed
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_east_rows.group_sum_q*", "u_west_rows.group_sum_q*", "u_east_rows.total_q*", "u_west_rows.total_q*"]
+reason    = "Yosys maps each 16-entry group-sum array to one 96-bit register under the name of entry 0, so the array and the total that it feeds are compared by the random runs"

@@ -1,0 +1,98 @@
+.. ============================================================================
+.. layout.rst : clock trees, routing and ECO of the first full pass
+.. ============================================================================
+
+===========================================
+First full pass: clock trees, routing, ECO
+===========================================
+
+1 Hold repair after the first tile tree (run P5)
+================================================
+
+The first tree of the tile (the floorplan of run P2 with chains stitched)
+left hold misses on 12,676 endpoints. Repair stopped at the buffer limit::
+
+   [INFO RSZ-0046] Found 12676 endpoints with hold violations.
+       final |  3 |  8064 |  0 | +3.4% | -41.988 | -9032.365 | weights[27]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 8064 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Most endpoints were scan inputs, whose paths are a wire from the previous
+flop, and chain inputs from the ports. The delay cells HB1xp67 to HB4xp67,
+which the don't-use list had barred with every other xp cell, were freed
+for the repair after the tree, and the buffer share was raised to 30%.
+The same tree then took 2,805 hold buffers and left -20.4 ps against the
+10 ps margin (TNS -25 ps).
+
+2 Global-route overflow (runs P5 to P7)
+=======================================
+
+Global routing of the placed databases overflowed three times before
+detailed routing was started. Each time the congestion report was read,
+the run was stopped and the floorplan changed.
+
+.. table:: Global-route overflow and its cause
+
+   ====  ================  ========  ==========================================  ========================================
+   Run   Level             Overflow  Where                                       Change
+   ====  ================  ========  ==========================================  ========================================
+   P5    dbc_tile          134       slice channels, x 10 to 80 um, y 70 to      row memory moved out of the chain
+                                     120 um (channels 8.6 um wide)               corridor had narrowed the channels;
+                                                                                 aspect 1.3 to 1.55
+   P5    dbc_propagation   56        beside the label memory at the south        label memory to the north edge
+                                     edge, chain nets
+   P6    dbc_tile          100       west edge, y 60 to 120 um, beside the       row starts 8.64 um from the west edge,
+                                     slice row (frontier pins)                   aspect 1.6
+   P6    dbc_propagation   0         none                                        routed (run P6)
+   P7    dbc_tile          5, then 2 two gcells in slice channels with no        the tile's global route allows this
+                                     horizontal capacity, after 30 and 100       congestion, which the detailed router
+                                     iterations                                  takes
+   ====  ================  ========  ==========================================  ========================================
+
+3 Clock-gate balance (run P7)
+=============================
+
+In the tile's tree of the P6 floorplan, the hold repair after the tree
+stopped with 257 frontier inputs at up to -45.8 ps. The path showed the
+cause: the reference register of the port budget, a lane register behind
+a clock gate, was clocked at 276 ps (FF), and the frontier input register
+on the free tree at 364 ps. The tree builder hangs clock gates on its macro
+tree and delays the free register tree with a chain of seven buffers to
+meet the SRAMs, so gated registers come out early.
+
+``flow/common/clock_balance.tcl`` now delays each gate's branch with BUFx4
+stages at the gate output until its mean arrival at SS meets the free
+registers' mean. On the P6 tree the gate groups went from -49.6 to
++16.4 ps of the free mean to -18.1 to +16.4 ps. The propagation partition
+of run P6 was built before this step was added. Its gate groups lay
+within 67 ps at SS (894 to 961 ps), and it was not rebuilt.
+
+4 Propagation partition (run P6) and its ECO
+============================================
+
+Detailed routing of the propagation partition ended with no violation.
+The first full sign-off run gave these misses:
+
+::
+
+   FAIL  slack        setup/func/SS: -0.048763 ns, seed_index[2]$_DFFE_PP_/QN to
+                      u_merge/frontier_valid[3]$_SDFF_PP0_/D; 3 of 13803 endpoints miss
+   FAIL  electrical   slew/func/SS: 27 pins over; worst u_merge/member[17]$_SDFF_PP0_/SE
+                      0.35 ns (at most 0.32)
+   FAIL  structure    unread_input: test_mode
+   FAIL  rtl          24 of 6671 registers' next states differ from the RTL:
+                      u_east_rows.group_sum_q[0] ...
+
+The unread ``test_mode`` input is allowed with its reason. Yosys maps each
+group-sum array of the outstanding-row counters to one 96-bit register
+under the name of entry 0, so those registers are listed as moved and
+compared by the random runs. The slack and slew misses went to the ECO
+stage (``flow/common/eco.tcl``), which read the routed database with its
+extracted parasitics::
+
+   [INFO FLW-0985] Routed: setup WNS -48.8 ps at slow, hold WNS 2.4 ps at fast.
+   [INFO RSZ-0034] Found 15 slew violations.
+   [INFO RSZ-0038] Inserted 18 buffers in 15 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   [INFO FLW-0986] 131 nets rerouted by the ECO.
