@@ -40,3 +40,8 @@ export PLACE_DENSITY          = 0.62
 # of 1, where macro pins leave no horizontal track (100 congestion
 # iterations did not clear them). The detailed router takes them.
 export DBC_GRT_ARGS           = -allow_congestion
+
+# With those two gcells, the incremental global route after the repair that
+# follows it ran for over 12 minutes on one core without ending. The tile
+# skips that repair, and the ECO on the routed database takes its place.
+export SKIP_INCREMENTAL_REPAIR = 1
