@@ -101,14 +101,16 @@ def main():
     if stale:
         print(f"stage_stamp: {level}: {reason}, {len(stale)} stage files removed")
 
-    # Results that are still current are dated after every input and in
-    # stage order, so that make redoes nothing on a fresh checkout.
+    # Results that are still current are dated after every input, in stage
+    # order and in their own order within a stage, so that make redoes
+    # nothing on a fresh checkout.
     inputs = rtl + settings + settings_after + scripts + [view for view in views if view.is_file()]
     newest = max(path.stat().st_mtime for path in inputs)
     moment = max(newest, time.time() - 3600) + 1
     for prefix in STAGES:
-        for path in sorted(stage_files(build, [prefix])):
+        for path in sorted(stage_files(build, [prefix]), key=lambda path: path.stat().st_mtime):
             os.utime(path, (moment, moment))
+            moment += 0.01
         moment += 1
 
     build.mkdir(parents=True, exist_ok=True)
