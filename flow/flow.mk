@@ -38,6 +38,13 @@ dbc_stamp = python3 $(DBC_ROOT)/scripts/stage_stamp.py $(1) --build $(DBC_BUILD)
 DBC_TOP_VIEWS = $(foreach level,dbc_tile dbc_propagation,$(addprefix $(DBC_BUILD)/$(level)/results/, \
   $(level).lef $(level)_slow.lib $(level)_fast.lib $(level)_typical.lib 6_final.gds))
 
+# Levels whose global route is the project's own step, run ahead of the
+# flow's detailed routing
+DBC_OWN_GRT := dbc_tile
+dbc_grt = $(if $(filter $(1),$(DBC_OWN_GRT)),$(call dbc_orfs,$(1)) cts && \
+  { [ $(DBC_BUILD)/$(1)/results/5_1_grt.odb -nt $(DBC_BUILD)/$(1)/results/4_1_cts.odb ] || \
+  $(call dbc_run,$(1),$(DBC_ROOT)/flow/common/global_route.tcl,5_1_grt); } &&)
+
 # A script of our own on a level, with the level's settings in the
 # environment: $(1) level, $(2) script, $(3) log name, $(4) more settings
 dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
@@ -76,11 +83,11 @@ grt-$(1):
 
 route-$(1):
 	$$(call dbc_stamp,$(1))
-	$$(call dbc_orfs,$(1)) route
+	$$(call dbc_grt,$(1)) $$(call dbc_orfs,$(1)) route
 
 final-$(1):
 	$$(call dbc_stamp,$(1))
-	$$(call dbc_orfs,$(1)) finish
+	$$(call dbc_grt,$(1)) $$(call dbc_orfs,$(1)) finish
 
 # The ECO repairs the routed database and writes the fill stage again, from
 # which the flow's final report and GDS are redone.

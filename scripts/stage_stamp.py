@@ -18,6 +18,10 @@ ROOT = Path(__file__).resolve().parent.parent
 STAGES = ["1_", "2_", "3_", "4_", "5_", "6_"]
 SYNTH_EXTRAS = ("clock_period.txt", "mem.json")
 
+# Within a stage the flow writes its results in name order, except that the
+# merged GDS follows the final database that it is streamed from.
+MERGED_LAST = ("6_1_merged.gds", "6_final.gds")
+
 RTL_FOLDERS = {"dbc_tile": "tile", "dbc_propagation": "propagation", "dbc_top": "top"}
 
 # Settings that synthesis does not read
@@ -101,14 +105,17 @@ def main():
     if stale:
         print(f"stage_stamp: {level}: {reason}, {len(stale)} stage files removed")
 
-    # Results that are still current are dated after every input, in stage
-    # order and in their own order within a stage, so that make redoes
-    # nothing on a fresh checkout.
+    # Results that are still current are dated after every input and in the
+    # order the flow writes them, so that make redoes nothing on a fresh
+    # checkout.
     inputs = rtl + settings + settings_after + scripts + [view for view in views if view.is_file()]
     newest = max(path.stat().st_mtime for path in inputs)
     moment = max(newest, time.time() - 3600) + 1
     for prefix in STAGES:
-        for path in sorted(stage_files(build, [prefix]), key=lambda path: path.stat().st_mtime):
+        ordered = sorted(stage_files(build, [prefix]),
+                         key=lambda path: (path.name not in SYNTH_EXTRAS, path.name in MERGED_LAST,
+                                           path.name))
+        for path in ordered:
             os.utime(path, (moment, moment))
             moment += 0.01
         moment += 1
