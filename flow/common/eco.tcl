@@ -10,6 +10,12 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
+# The sign-off's functional constraints, which hold the test ports. The
+# flow's own constraints leave scan_en free, and at the top its paths across
+# the die drew rebuffer chains that no sign-off mode needs.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(DBC_FUNC_SDC)]
+
 proc dbc_report {label} {
   utl::info FLW 985 [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast." $label \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
