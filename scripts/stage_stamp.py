@@ -27,8 +27,10 @@ RTL_FOLDERS = {"dbc_tile": "tile", "dbc_propagation": "propagation", "dbc_top": 
 # Settings that synthesis does not read
 LAYOUT_SETTINGS = {"layout.mk"}
 
-# Scripts that only report, check or write views change no layout
-REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl"}
+# Scripts that only report, check or write views change no layout. The ECO
+# is redone by its own make target after the final stage.
+REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl",
+                  "clock_report.tcl", "eco.tcl"}
 
 
 def digest(paths, optional=()):
