@@ -1191,10 +1191,15 @@ the top. Its runs are listed below.
    +test=random +seed=7        random frames, sets,     every label, BUSY
                                stalls and applies
                                during frames
+
+   +test=distance +seed=6      eight frames of random   every label, against
+                               groups, EPSILON from     the bench's own
+                               2^4 to 2^24, one pair    reference
+                               on the threshold
    ==========================  =======================  =======================
 
-The ten runs take 44 to 50 s together at ``LANES`` = 2 on the project's
-machine, above the 40 s that the testbench is held to. This is a listed miss.
+The runs simulate 857 us together. Side by side on two cores they took 13 to
+14 s of CPU time, within the 40 s that the testbench is held to.
 The workload run prints ``FIGURE matrix_cycles``, ``FIGURE lanes`` and ``FIGURE
 frame_cycles``, and its activity gives the power for IR analysis. The sign-off
 command checks the testbench on the RTL and the netlists, coverage, mutants,
