@@ -22,6 +22,13 @@ has been routed yet, so there is no DRC count.
    P3     dbc_propagation   2      3_place     -104.6    -112,536   +0.1       0.10      not routed  0.459   14,855 (86.0 x 172.8)
    P4     dbc_propagation   2      3_place     +31.3     0          +0.0       0.10      not routed  0.458   14,930 (86.4 x 172.8)
    T1     dbc_top           2      3_place     +70.1     0          +2.2       n/a       not routed  0.698   222,409 (980.6 x 226.8)
+   P5     dbc_tile          2      5_1 stop    n/a       n/a        -20.4 *    134       not routed  0.54    32,263 (204.6 x 157.7)
+   P5     dbc_propagation   2      5_1 stop    n/a       n/a        -16.5 *    56        not routed  0.46    14,930 (86.4 x 172.8)
+   P6     dbc_tile          2      5_1 stop    n/a       n/a        -25.8 *    100       not routed  0.52    33,059 (225.1 x 146.9)
+   P6     dbc_propagation   2      6_final     -48.8     -88.8      +2.4       0         0           0.46    14,930 (86.4 x 172.8)
+   P6E    dbc_propagation   2      ECO         -132.1    -1,069.7   +4.9       0         0           0.46    14,930 (86.4 x 172.8)
+   P7     dbc_tile          2      5_2 stop    n/a       n/a        -52.2 *    2         not routed  0.52    33,135 (229.0 x 144.7)
+   T2     dbc_top           2      6_final     +15.7     0          -63.7      0         0           n/a     246,316 (1,086.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -38,6 +45,17 @@ reset register), so its paths into the partitions rest on those views; it passes
 utilization counts the five partitions as macros. The records of the runs that decided something are
 ``sizing.rst``, ``placement_trial.rst`` and ``bench_reset_core.rst`` in this
 folder.
+
+From P5 on, timing is with the built tree and the flow's own figures; a
+hold figure marked * is the repair's last figure after the tree, against the
+10 ps hold margin. Overflow from P5 on is global routing's. P6 and P6E of
+the propagation partition are read from its extracted parasitics at SS and
+FF, and P6E agrees with the sign-off run S1 to 0.1 ps. P7 was stopped in
+detailed routing by the memory limit (two routers side by side) and was laid
+out again from its floorplan after a flow change. T2 is the top routed on
+the partitions' views (the tile's written after its tree, the propagation
+partition's after its ECO), timed with the functional constraints; its ECO
+was still running at the end of this pass. ``layout.rst`` records P5 to T2.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.

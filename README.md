@@ -10,38 +10,43 @@ top (`dbc_top`), four distance tiles (`dbc_tile`) and the propagation
 partition (`dbc_propagation`), with 41 SRAM macros behind memory BIST collars
 and full scan.
 
-<img src="runs/dbc_tile_place_small.png" alt="dbc_tile placed" width="360">
+<img src="runs/dbc_propagation_route.png" alt="dbc_propagation routed" width="220">
 
-*The distance tile placed (run P2): eight slice SRAMs in mirrored pairs on the
-north edge, the row memory on the south edge, the M6 reservation band shaded.*
+*The propagation partition routed (run P6 with its ECO): the label SRAM at
+the middle of the north edge, the vector columns between the west and east
+chain pins.*
 
-The design is **not signed off**. All three levels are placed (the top with
-the partitions' abstracts); clock trees, scan stitching, routing, GDS and the
-full sign-off have not been run.
-
-<img src="runs/dbc_top_place.png" alt="dbc_top placed" width="600">
-
-*The top placed (run T1): west tiles, propagation partition and east tiles in
-one row over the south strip with the four detection-list SRAMs.*
+The design is **not signed off**. In this pass the propagation partition and
+the top were routed to a clean detailed route, and the propagation partition
+went through the full sign-off with its GDS (SIGNOFF FAIL on setup only). The
+tile was laid out again after a flow change and was still routing when these
+figures were taken, so the tile and the top have no sign-off run yet, and the
+top's GDS, which merges the tile's, does not exist.
 
 ## Targets and results
 
+Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`; S1 is
+`signoff run signoff/dbc_propagation.toml --record`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile WNS +30.4 ps, propagation +31.3 ps, top +70.1 ps (placed, ideal clocks) | P2, P4, T1 in `runs/runs.rst` |
-| Fabric clock | 400 MHz | top WNS +70.1 ps over both clocks (placed, ideal clocks) | T1 |
+| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); top +15.7 ps (flow report, routed, partition views) | S1, T2 |
+| Hold at FF | no violation | propagation +4.9 ps (sign-off); top -63.7 ps before its ECO (flow report) | S1, T2 |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
-| Placed cells | about 118,000 | tile 38,764, propagation 48,010, top 27,214 (13,227 taps); total 230,280 with four tiles | `runs/sizing.rst` |
-| SLVT share | at most 32% | tile 15.1%, propagation 13.0%, top 10.2% | P2, P4, T1 |
-| Utilization | tile 54%, propagation 46% | 53.3%, 45.8% | P2, P4 |
-| Scan chains | at most 1,200 flops | flops swapped to scan flops, chains not yet stitched | |
-| Static IR drop | 3% per rail | not run | |
-| Hold at FF | no violation | tile -0.0 ps, propagation +0.0 ps, top +2.2 ps (before the tree) | P2, P4, T1 |
+| Bench time | all runs within 40 s | 13 to 14 s of CPU side by side (`runs/mutants.rst`) | bench |
+| Coverage | 90% of lines and branches | tile 99.5/99.2%, propagation 99.4/99.3%, top 99.3/98.0% | `runs/mutants.rst` |
+| Mutants | 26 of 30 and 14 of 20 | tile 26/30, 18/20; propagation 23/30 (open); top 26/30, 16/20 | `runs/mutants.rst` |
+| Scan chains | at most 1,200 flops | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 (core) and 302 (fabric) | stitch logs, `runs/scan.rst` |
+| Static IR drop | 1% in a partition | propagation passes (sign-off ir) | S1 |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; top detailed route ended with 0 violations | S1, T2 |
+| SLVT share | at most 32% of cells | top 3.7% (routed, fill included) | T2 |
+| Placed cells | about 118,000 | not recounted in this pass; 230,280 at the trial placement | `runs/sizing.rst` |
 
-Placed core areas: tile 202.6 x 157.7 um (31,947 um2), propagation
-86.4 x 172.8 um (14,930 um2), top core 980.6 x 226.8 um (222,409 um2).
+Core areas: tile 229.0 x 144.7 um (33,135 um2, run P7), propagation 86.4 x 172.8 um
+(14,930 um2, die 16,068 um2), top core 1,086.0 x 226.8 um (die 1,090.4 x
+231.1 um).
 
 ## Required tools
 
@@ -54,39 +59,40 @@ and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make bench` | `signoff run --only lock,design,bench,mutants` on every level |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on every level |
 | `make early` | constraints of every level by `signoff run --early` |
 | `make check-floorplan-gpl` | tile global placement, floorplan and scan check, and the check's own failure on two bad inputs |
-| `make place-dbc_tile`, `make report-dbc_tile` | tile through placement, with its report and picture under `build/` |
-| `make place-dbc_propagation`, `make report-dbc_propagation` | the same for the propagation partition |
-| `make cases` | regenerate `tests/cases/` from `scripts/gen_cases.py` |
-| `make ci` | what `.ci/run` runs |
+| `make final-LEVEL`, `make eco-LEVEL` | a level through routing, fill and GDS, then the scripted ECO on the routed database |
+| `make abstract-LEVEL` | a partition's LEF and its Liberty views, each corner in a session of its own |
+| `make clock-report` | clock arrival at the top's partition pins plus their insertion delay |
+| `make checks-sim`, `make flat-timing`, `make slvt-share`, `make utilization` | the project's own checks (scan chains and shift, reset simulation, flat timing, targets), each with a `-bad` target |
+| `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks, with its wall time |
+| `make ci` | what `.ci/run` runs (22 minutes on a clean clone in this pass) |
+
+Flow stages are redone when the content of their inputs changes
+(`scripts/stage_stamp.py`), not their dates.
 
 ## What is closed and open
 
-Closed:
-- RTL of all three levels at full size, `LANES` = 2 (set from the first
-  synthesis and placement, `runs/sizing.rst`).
-- The top-level testbench, ten runs, passes on the RTL of every level.
-- Constraints by mode (func, shift, bist) pass `signoff run --early` at every
-  level.
-- The tile and the propagation partition place at their targets with
-  positive setup slack in every mode (runs P2 and P4).
+Closed in this pass:
+- Scan chains stitched by placement in each partition and clock domain, with
+  their description, shift simulation and four-state reset simulation as
+  project scripts.
+- Clock trees with gated branches balanced to the free registers, and
+  partition views that carry their insertion delay for the top's tree.
+- Routing and GDS of the propagation partition, and its full sign-off.
+- Coverage in CI; mutants of the tile and the top pass.
 
 Open:
-- The bench runs take 44 to 50 s together, above their 40 s budget.
-- Mutants: the top passes, the tile catches 24 of 30 and the propagation
-  partition 14 of 30 (bar 85%), listed in `signoff/pending`; no survivor has
-  been answered by a better test yet.
-- The placed total is about 1.8 times the planned 118,000 cells.
-- Scan stitching, clock trees, routing, GDS, sign-off, flat timing and
-  coverage are not done. A global-route probe of the placed tile overflows
-  by 115 on the chain nets beside the row memory, which must move before
-  routing.
-- The flow's own SDC gives paths from scan_en and test_mode 10 cycles for
-  setup and 9 for hold, so that the implementation does not size the shift
-  tree for 1 GHz. The sign-off modes hold both ports by case analysis and
-  carry no such exception; the flow exception has no proof yet.
+- The propagation partition misses setup by 132.1 ps on 22 endpoints after
+  its ECO, and its mutants stay at 23 of 30 (`signoff/pending`).
+- The tile was still in detailed routing, and the top still in its ECO,
+  when this pass ended. Neither has a full sign-off run, and the top has no
+  GDS yet.
+- Flat timing and the top's scan shift have not run on routed databases.
+- The `make signoff` wall time has not been measured.
+- RTL freeze is not declared: the flat timing and the tile's and top's
+  sign-off may still call for RTL changes.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
