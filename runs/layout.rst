@@ -96,3 +96,34 @@ extracted parasitics::
    [INFO RSZ-0094] Found 3 endpoints with setup violations.
    [INFO RSZ-0032] Inserted 9 hold buffers.
    [INFO FLW-0986] 131 nets rerouted by the ECO.
+
+5 Clock arrival at the partition pins (run T2)
+==============================================
+
+``make clock-report`` reads the routed top (before its ECO) one corner at a
+time. A partition's registers are clocked at its pin's arrival plus the
+insertion delay that its view gives. Arrivals count from the clock edge
+before the one in the table's origin, so only the differences matter.
+
+.. table:: Core clock at the partition pins against the top's 2,504 core registers
+
+   ==================  ================  ==============  ================  ================
+   Instance            Pin, SS (ps)      Insertion, SS   Against top, SS   Against top, FF
+   ==================  ================  ==============  ================  ================
+   top registers       mean 1,138.3      n/a             min -52.5,        min -46.9,
+                                                         max +169.4        max +138.1
+   u_tile_west_far     942.7             441.3           +245.7            +212.0
+   u_tile_west_near    866.2             441.3           +169.2            +137.9
+   u_propagation       1,056.8           310.8           +229.3            +204.3
+   u_tile_east_near    867.0             441.3           +170.1            +141.3
+   u_tile_east_far     917.5             441.3           +220.6            +189.9
+   ==================  ================  ==============  ================  ================
+
+The tree builder clocked the partition pins 80 to 270 ps ahead of the top's
+registers, short of the 310 to 441 ps that the views ask for, so every
+partition's registers come 138 to 246 ps after the top's. Between
+partitions the spread is 76 ps at SS (the far tiles later than the near
+ones), which the chain and frontier paths between neighbours see as skew.
+The partitions' port budgets assume 20 ps. The designed trunk in the south
+strip, balanced to the views' insertion delay, is still to be built; until
+then the top's hold and setup across partition edges rest on repair.
