@@ -169,9 +169,9 @@ specifications hold it.
                     lost or the read returns a reset value.   (Donnerpass-DBC interface
                                                               specification, section 1.1).
 
-   DR-15  medium    The tile's row memory and the             Both SRAMs move to the north edge,      Global route of the tile     open
-                    propagation partition's label memory      the row memory into the slice row       and the propagation
-                    stand on the south edge, inside the       with a pin channel of its own. The      partition
+   DR-15  medium    The tile's row memory and the             Both SRAMs move to the north edge,      Global route of the tile     P6 0
+                    propagation partition's label memory      the row memory into the slice row       and the propagation          P7 2 blocked
+                    stand on the south edge, inside the       with a pin channel of its own. The      partition (runs P6, P7)      gcells
                     corridor of 1,027 chain nets between      tile is widened (aspect 1.6) so that
                     the west and east edges. They block M1    the slice channels stay near 14 um,
                     to M4 there, and global routing of the    and the row starts 8.64 um from the
