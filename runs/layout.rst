@@ -127,3 +127,25 @@ ones), which the chain and frontier paths between neighbours see as skew.
 The partitions' port budgets assume 20 ps. The designed trunk in the south
 strip, balanced to the views' insertion delay, is still to be built; until
 then the top's hold and setup across partition edges rest on repair.
+
+6 Top ECO (run T2E)
+===================
+
+The routed top read +15.7 ps of setup and -63.7 ps of hold (TNS -3,407 ps)
+with the functional constraints. With the flow's own constraints, which
+leave scan_en free, its worst setup was -1,353 ps on scan_en to scan_out
+paths across the die, and the first ECO attempt strung rebuffer chains on
+them, so that attempt was stopped and the ECO now times the functional
+constraints::
+
+   [INFO FLW-0985] Routed: setup WNS 15.7 ps at slow, hold WNS -63.7 ps at fast.
+   [INFO RSZ-0046] Found 322 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 313 hold buffers.
+   [INFO FLW-0986] 1050 nets rerouted by the ECO.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Read again from the new extraction, the top has -49.3 ps of setup (TNS
+-87.5 ps) and -48.5 ps of hold (TNS -211.8 ps). As in the propagation
+partition, the ECO's repair on global-route estimates of the rerouted nets
+cost setup that the extraction then showed. A second round with the
+extracted parasitics of the rerouted nets was not run.
