@@ -18,7 +18,8 @@ chain pins.*
 
 The design is **not signed off**. In this pass the propagation partition and
 the top were routed to a clean detailed route, and the propagation partition
-went through the full sign-off with its GDS (SIGNOFF FAIL on setup only). The
+went through the full sign-off with its GDS (SIGNOFF FAIL on setup only), and
+both went through the scripted ECO. The
 tile was laid out again after a flow change and was still routing when these
 figures were taken, so the tile and the top have no sign-off run yet, and the
 top's GDS, which merges the tile's, does not exist.
@@ -30,8 +31,8 @@ Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`; S1 is
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); top +15.7 ps (flow report, routed, partition views) | S1, T2 |
-| Hold at FF | no violation | propagation +4.9 ps (sign-off); top -63.7 ps before its ECO (flow report) | S1, T2 |
+| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); top +15.7 ps routed, -49.3 ps after its ECO (flow report, partition views) | S1, T2, T2E |
+| Hold at FF | no violation | propagation +4.9 ps (sign-off); top -63.7 ps routed, -48.5 ps after its ECO (flow report) | S1, T2, T2E |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
@@ -86,8 +87,7 @@ Closed in this pass:
 Open:
 - The propagation partition misses setup by 132.1 ps on 22 endpoints after
   its ECO, and its mutants stay at 23 of 30 (`signoff/pending`).
-- The tile was still in detailed routing, and the top still in its ECO,
-  when this pass ended. Neither has a full sign-off run, and the top has no
+- The tile was still in detailed routing when this pass ended. Neither has a full sign-off run, and the top has no
   GDS yet.
 - Flat timing and the top's scan shift have not run on routed databases.
 - The `make signoff` wall time has not been measured.
