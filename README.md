@@ -17,12 +17,13 @@ the middle of the north edge, the vector columns between the west and east
 chain pins.*
 
 The design is **not signed off**. In this pass the propagation partition and
-the top were routed to a clean detailed route, and the propagation partition
-went through the full sign-off with its GDS (SIGNOFF FAIL on setup only), and
-both went through the scripted ECO. The
-tile was laid out again after a flow change and was still routing when these
-figures were taken, so the tile and the top have no sign-off run yet, and the
-top's GDS, which merges the tile's, does not exist.
+the top were routed to a clean detailed route and went through the scripted
+ECO, and the propagation partition went through the full sign-off with its
+GDS (SIGNOFF FAIL on setup only). The tile was laid out again after a flow
+change and was still routing when these figures were taken, so it has no
+sign-off run yet, and the top's GDS, which merges the tile's, does not exist.
+The top's figures rest on the partitions' views, the tile's written after
+its tree.
 
 ## Targets and results
 
