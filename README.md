@@ -27,13 +27,14 @@ its tree.
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`; S1 is
-`signoff run signoff/dbc_propagation.toml --record`.
+Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`. S1 is
+`signoff run signoff/dbc_propagation.toml --record`, and S2 a run of the
+top's checks that need no GDS (`runs/signoff/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); top +15.7 ps routed, -49.3 ps after its ECO (flow report, partition views) | S1, T2, T2E |
-| Hold at FF | no violation | propagation +4.9 ps (sign-off); top -63.7 ps routed, -48.5 ps after its ECO (flow report) | S1, T2, T2E |
+| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); top +15.7 ps routed, -49.3 ps on 2 endpoints after its ECO (partial sign-off on the partitions' views) | S1, T2, S2 |
+| Hold at FF | no violation | propagation +4.9 ps (sign-off); top -63.7 ps routed, -48.5 ps on 17 endpoints after its ECO (partial sign-off) | S1, T2, S2 |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
@@ -42,7 +43,7 @@ Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`; S1 is
 | Mutants | 26 of 30 and 14 of 20 | tile 26/30, 18/20; propagation 23/30 (open); top 26/30, 16/20 | `runs/mutants.rst` |
 | Scan chains | at most 1,200 flops | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 (core) and 302 (fabric) | stitch logs, `runs/scan.rst` |
 | Static IR drop | 1% in a partition | propagation passes (sign-off ir) | S1 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; top detailed route ended with 0 violations | S1, T2 |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; the top passes the router's check (routing), with no GDS for DRC and LVS | S1, S2 |
 | SLVT share | at most 32% of cells | top 3.7% (routed, fill included) | T2 |
 | Placed cells | about 118,000 | not recounted in this pass; 230,280 at the trial placement | `runs/sizing.rst` |
 
