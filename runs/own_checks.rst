@@ -58,25 +58,28 @@ the detection list below the row.
 2 Utilization
 =============
 
-The placed partitions are the flow's ``3_place.odb`` after the tile was widened
-for its slice channels.
-The top is a scratch placement made for these checks on the abstracts of the
-earlier tile placement (206.9 x 162.0 um), because the flow had not yet placed
-the top. Its scan stitching step was left out, since it stopped with::
+The partitions were measured on the flow's ``3_place.odb`` after the tile was
+widened for its slice channels. The top was first measured on a scratch
+placement made for these checks on the abstracts of the earlier tile
+placement (206.93 x 162.00 um), and then on the flow's routed top
+(``6_final.odb``), which the flow had placed on the widened tile. The scratch
+placement left out scan stitching, which stopped with::
 
    [ERROR FLW-0994] core_clk needs chains of 1252 flops, over 1200.
 
 The results are listed below.
 
-.. table:: Utilization of the placed levels
+.. table:: Utilization of each level
 
-   ================  ===============  =========  ===========  ======  ==========
-   Level             Core (um)        Core um2   Utilization  Aspect  Verdict
-   ================  ===============  =========  ===========  ======  ==========
-   dbc_tile          228.96 x 144.72  33,135.1   0.519        1.582   MISS
-   dbc_propagation   86.40 x 172.80   14,929.9   0.453        0.500   pass
-   dbc_top           980.64 x 226.80  222,409.2  0.698        n/a     pass
-   ================  ===============  =========  ===========  ======  ==========
+   ===============  ============  ================  =========  ===========  ======  =======
+   Level            Database      Core (um)         Core um2   Utilization  Aspect  Verdict
+   ===============  ============  ================  =========  ===========  ======  =======
+   dbc_tile         3_place       228.96 x 144.72   33,135.1   0.519        1.582   MISS
+   dbc_propagation  3_place       86.40 x 172.80    14,929.9   0.453        0.500   pass
+   dbc_propagation  6_final       86.40 x 172.80    14,929.9   0.499        0.500   (MISS)
+   dbc_top          scratch       980.64 x 226.80   222,409.2  0.698        n/a     pass
+   dbc_top          6_final       1086.05 x 226.80  246,315.7  0.653        n/a     pass
+   ===============  ============  ================  =========  ===========  ======  =======
 
 The tile misses the specification's 1.3:1 outline::
 
@@ -84,72 +87,136 @@ The tile misses the specification's 1.3:1 outline::
    UTILIZATION FAIL: 1 misses: dbc_tile aspect (1.582 (target 1.30 +/- 2%))
 
 The flow now builds the tile at an aspect of 1.6 and a utilization of 0.52,
-so that the slice channels stay near 14 um (design review, DR-15). The
-specification's outline table still gives 1.3:1 at 54%, so the miss stands
-until the specification and the flow agree. The first placement of the tile
+so that the slice channels stay near 14 um (Donnerpass-DBC design review,
+DR-15). The specification's outline table still gives 1.3:1 at 54%, so the
+miss stands until the specification and the flow agree. The first placement of the tile
 (202.61 x 157.68 um, aspect 1.285, utilization 0.533) passed.
 
-The partition row of the scratch top is listed below. The channels are
-10.344 to 10.368 um, within the 12 um limit.
+``make utilization`` on the flow's three placed databases (top at 0.651)
+ended with the same single miss. The specification's utilization is that of
+the placement, so the make target reads ``3_place.odb``. On the routed
+propagation partition the clock tree and the repairs raise it to 0.499, which
+would count as a miss, so that row is given for comparison only.
 
-.. table:: Partition row of the scratch top (um)
+The partition row of the routed top is listed below. Its channels are 10.344
+to 10.368 um, within the 12 um limit, and every row item passed.
+
+.. table:: Partition row of the routed top (um)
 
    ================  ======  =====  ===============  ======
    Instance          x       y      Outline          Orient
    ================  ======  =====  ===============  ======
-   u_tile_west_far   12.55   51.84  206.93 x 162.00  MY
-   u_tile_west_near  229.85  51.84  206.93 x 162.00  MY
-   u_propagation     447.12  51.84  90.72 x 177.12   R0
-   u_tile_east_near  548.21  51.84  206.93 x 162.00  R0
-   u_tile_east_far   765.50  51.84  206.93 x 162.00  R0
+   u_tile_west_far   12.55   51.84  233.28 x 149.04  MY
+   u_tile_west_near  256.20  51.84  233.28 x 149.04  MY
+   u_propagation     499.82  51.84  90.72 x 177.12   R0
+   u_tile_east_near  600.91  51.84  233.28 x 149.04  R0
+   u_tile_east_far   844.56  51.84  233.28 x 149.04  R0
    ================  ======  =====  ===============  ======
 
 3 SLVT share
 ============
 
-No level had a final database, so the share was measured on the placed
-databases of section 2. It is listed below.
+The tile had no final database, so the share was measured on the placed
+databases of section 2 and on the final databases of the other two levels. It
+is listed below.
 
-.. table:: SLVT share of the placed levels
+.. table:: SLVT share
 
-   ======================  =======  ======  ======  ======  =====  =====
-   Level                   Cells    LVT     RVT     SLVT    Cells  Area
-   ======================  =======  ======  ======  ======  =====  =====
-   dbc_tile                34,009   11,480  16,672  5,857   17.2%  14.3%
-   dbc_propagation         44,789   13,847  24,704  6,238   13.9%  12.4%
-   dbc_top                 14,418   7,051   4,592   2,775   19.2%  14.6%
-   Engine, all instances   195,243  66,818  95,984  32,441  16.6%  13.9%
-   ======================  =======  ======  ======  ======  =====  =====
+   ======================  ========  =======  ======  ======  ======  =====  =====
+   Level                   Database  Cells    LVT     RVT     SLVT    Cells  Area
+   ======================  ========  =======  ======  ======  ======  =====  =====
+   dbc_tile                3_place   34,009   11,480  16,672  5,857   17.2%  14.3%
+   dbc_propagation         3_place   44,789   13,847  24,704  6,238   13.9%  12.4%
+   dbc_top                 scratch   14,418   7,051   4,592   2,775   19.2%  14.6%
+   Engine, all instances   placed    195,243  66,818  95,984  32,441  16.6%  13.9%
+   dbc_propagation         6_final   50,976   15,106  29,537  6,333   12.4%  11.2%
+   dbc_top                 6_final   18,766   7,423   8,161   3,182   17.0%  14.9%
+   ======================  ========  =======  ======  ======  ======  =====  =====
 
-::
+Every row is within the limit::
 
    SLVT SHARE PASS: dbc_tile 17.2%, dbc_propagation 13.9%, dbc_top 19.2%, engine 16.6% of cells (limit 32%)
+   SLVT SHARE PASS: dbc_propagation 12.4%, dbc_top 17.0% of cells (limit 32%)
 
-4 Flat timing on placed netlists
-================================
+``make slvt-share`` itself stopped with ``SLVT SHARE ERROR: no database
+build/dbc_tile/results/6_final.odb``, because the tile was being rebuilt.
 
-No level had been routed or extracted, so the script was run on netlists
-written from the placed databases, with the parasitics estimated from the
-placement (``estimate_parasitics -placement``) in place of each corner's
-extraction. The tile and propagation netlists are from their first placements
-(tile 202.61 x 157.68 um), and the top is the scratch placement of section 2.
-All three modes were run at both corners, and no name in the constraints of
-any mode matched nothing. Every level was annotated completely::
+4 Flat timing before sign-off
+=============================
 
-   func  SS  parasitics: 9 unannotated drivers without a load left out
+No level had a sign-off output yet, so the script was tried on three sets of
+inputs of growing completeness. Netlists were written from each database, and
+where no extraction existed the parasitics were estimated from the placement
+(``estimate_parasitics -placement``) and used at both corners. The sets are
+listed below.
+
+.. table:: Input sets
+
+   ===  =========================================  ==================================================
+   Set  Partitions                                 Top
+   ===  =========================================  ==================================================
+   P    first placements, estimated wires          scratch placement of section 2, estimated wires
+   C    after the clock tree, estimated wires      the flow's top after its clock tree, estimated
+                                                   wires
+   R    tile after its clock tree, estimated       the flow's routed top (``6_final``) with its
+        wires, and the routed propagation          extraction, read with ``FLAT_LAYOUT=orfs``
+        partition with its extraction
+   ===  =========================================  ==================================================
+
+In every set all three modes were run at both corners, every level was
+annotated completely, and no name in the constraints of any mode matched
+nothing::
+
+   func  SS  parasitics: 3426 unannotated drivers without a load left out
    func  SS  parasitics top                unannotated 0, partial 0
    func  SS  parasitics u_tile_west_far    unannotated 0, partial 0
    ...
    func  SS  parasitics u_propagation      unannotated 0, partial 0
 
-The slack figures of this run have no meaning. No clock tree had been built,
-and the constraints time the clocks as propagated, so each clock net drove
-thousands of sinks directly. The run ended as follows (shortened)::
+The drivers left out are output pins without a net, mostly the unused QN of
+flops in the netlists taken before routing. The slack of set P has no meaning,
+because no clock tree had been built and each clock net drove thousands of
+sinks directly (setup WNS -70,208.7 ps). The figures of sets C and R are listed
+below in ps. The worst boundary figure is the worst path through the pins of
+any partition instance in that mode.
 
-   FLAT TIMING FAIL: setup in func at SS -70208.7 ps; ... hold in bist at FF -54336.1 ps |
-   setup func SS -70208.7/-1278722431.0; ... boundary setup SS -67772.4 (u_tile_west_near, func) (ps, WNS/TNS)
+.. table:: Flat timing of sets C and R (WNS in ps)
 
-The six sessions took 22.5 minutes on one core.
+   ===  =====  ========  =======  =======  ==============  =============
+   Set  Mode   Setup SS  Hold SS  Hold FF  Boundary setup  Boundary hold
+   ===  =====  ========  =======  =======  ==============  =============
+   C    func   -403.7    -76.8    -78.4    -403.7          -58.7
+   C    shift  +135.5    -67.8    -70.8
+   C    bist   -403.7    -76.8    -78.4
+   R    func   -528.1    -136.7   -116.9   -528.1          -76.9
+   R    shift  +149.6    -122.9   -107.9
+   R    bist   -528.1    -136.7   -116.9
+   ===  =====  ========  =======  =======  ==============  =============
+
+In set C the ten worst setup paths (-403.7 to -236.4 ps) all end at the scan
+input of a tile flop, from a ``scan_in`` port whose functional budget leaves
+500 ps of the period. In set R the ten worst (-528.1 to -361.9 ps) are
+frontier bits of the far tiles, launched in the propagation partition and
+carried across the near tile by the top. The worst is shortened below::
+
+   Startpoint: u_propagation/u_merge/frontier_bits[93]$_SDFF_PP0_
+   Endpoint: u_tile_west_far/u_frontier/incoming_bits[93]$_DFF_P_
+      Cap   Slew  Delay   Time   Description
+     92.7   18.8   39.7 1032.7 v u_propagation/place5390/Y (BUFx10_ASAP7_75t_L)
+          1807.6  599.2 1631.8 v u_tile_west_far/hold9521/A (HB4xp67_ASAP7_75t_R)
+      1.1  125.7  654.9 2286.8 v u_tile_west_far/hold9521/Y (HB4xp67_ASAP7_75t_R)
+                       -528.1   slack (VIOLATED)
+
+The net ``frontier_bits[93]`` has 92.0 fF of wire and no repeater between the
+partitions, so it reaches the far tile's hold buffer with a slew of 1.8 ns,
+which then takes 655 ps itself.
+
+The boundary hold misses of both sets are on the broadcast nets from the top
+into the tiles (``u_broadcast/bcast_data`` to ``word_data``), on the reset
+tree into the far tile, and on the chain from a near tile into the propagation
+partition. These sets mix stages, so their figures point at paths to watch
+and are not sign-off results. Set R took 16.5 minutes for its six sessions on
+one core, set C 14 minutes.
 
 A top SPEF read after a partition's replaces the joined networks of the
 boundary nets by the top's part alone, which a small two-level case showed as
@@ -162,7 +229,8 @@ after the constraints.
 ============
 
 Each check was run on bad inputs made in the build folder, and each failed
-with its own verdict. The runs are listed below.
+with its own verdict. The flat timing inputs were those of set P. The runs are
+listed below.
 
 .. table:: Bad inputs
 
@@ -182,8 +250,8 @@ with its own verdict. The runs are listed below.
    SLVT share    placed tile copy with 28,150 cells swapped to    FAIL, dbc_tile 100.0% of cells
                  SLVT
 
-   Utilization   scratch top copy with ``u_tile_east_far`` moved  FAIL, channel u_tile_east_near to
-                 8 um east                                        u_tile_east_far 18.368 um (at most 12)
+   Utilization   copies of the scratch and the routed top with    FAIL, channel u_tile_east_near to
+                 ``u_tile_east_far`` moved 8 um east              u_tile_east_far 18.368 um (at most 12)
    ============  ===============================================  ===============================================
 
 The same checks also stopped on missing inputs: ``make utilization`` without a
@@ -194,9 +262,10 @@ rewrote it stopped ``slvt-share-bad`` with an OpenDB read error.
 6 Not checked
 =============
 
-Flat timing has not been run on extracted parasitics, nor on netlists with a
-built clock tree, so it has given no slack figure that means anything. The
-``orfs`` layout was tried only as far as its file names. The SLVT share has
-not been measured on a final database. The top figures rest on a scratch
-placement with the earlier tile outline and without scan stitching, not on
-the flow's own top.
+Flat timing has not been run on the sign-off command's outputs, because only
+the propagation partition had one, and no set had every level routed and
+extracted. The figures of section 4 therefore rest on estimated wires in at
+least one level and on databases of different stages. The tile was being
+rebuilt, so its SLVT share was measured only on its placed database. The SRAM
+paths in every figure rest on the typical-only SRAM Liberty with its derate,
+so they are estimates.

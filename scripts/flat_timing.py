@@ -94,17 +94,18 @@ def parse_session(lines, log_path, mode, corner):
         if not line.startswith("FLAT "):
             continue
         fields = line.split()
-        if fields[1] == "annotation":
-            annotation[fields[4]] = (int(fields[6]), int(fields[8]))
-        elif fields[1] == "slack":
-            slack[fields[4]] = (float(fields[6]), float(fields[8]))
-        elif fields[1] == "boundary":
-            boundary[(fields[4], fields[5])] = (float(fields[6]), fields[7], fields[8])
-        elif fields[1] == "unloaded":
-            print(f"{mode:5s} {corner}  parasitics: {fields[4]} unannotated drivers without a load left out")
-        elif fields[1] in ("unannotated", "done"):
-            continue
-        else:
+        try:
+            if fields[1] == "annotation":
+                annotation[fields[4]] = (int(fields[6]), int(fields[8]))
+            elif fields[1] == "slack":
+                slack[fields[4]] = (float(fields[6]), float(fields[8]))
+            elif fields[1] == "boundary":
+                boundary[(fields[4], fields[5])] = (float(fields[6]), fields[7], fields[8])
+            elif fields[1] == "unloaded":
+                print(f"{mode:5s} {corner}  parasitics: {int(fields[4])} unannotated drivers without a load left out")
+            elif fields[1] not in ("unannotated", "done"):
+                raise ValueError(fields[1])
+        except (IndexError, ValueError):
             fail(f"unparsed line in {log_path}: {line}")
 
     checks = ["setup", "hold"] if corner == "SS" else ["hold"]
