@@ -44,7 +44,9 @@ top's checks that need no GDS (`runs/signoff/`).
 | Scan chains | at most 1,200 flops | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 (core) and 302 (fabric) | stitch logs, `runs/scan.rst` |
 | Static IR drop | 1% in a partition | propagation passes (sign-off ir) | S1 |
 | DRC and LVS | no error beyond a stock block's | propagation passes both; the top passes the router's check (routing), with no GDS for DRC and LVS | S1, S2 |
-| SLVT share | at most 32% of cells | top 3.7% (routed, fill included) | T2 |
+| SLVT share | at most 32% of cells | propagation 12.4%, top 17.0% (final databases, taps and fill left out) | `runs/own_checks.rst` |
+| Outlines | tiles 1.3:1 at 54%, propagation 1:2 at 46% | tile 1.58:1 at 52% (miss, listed in `signoff/pending`), propagation 0.45 | `runs/own_checks.rst` |
+| Flat timing | setup and hold met across levels | not run on the sign-off outputs; on the routed top and propagation with the tile after its tree: setup -528.1 ps, hold -116.9 ps | `runs/own_checks.rst` |
 | Placed cells | about 118,000 | not recounted in this pass; 230,280 at the trial placement | `runs/sizing.rst` |
 
 Core areas: tile 229.0 x 144.7 um (33,135 um2, run P7), propagation 86.4 x 172.8 um
@@ -89,6 +91,10 @@ Closed in this pass:
 Open:
 - The propagation partition misses setup by 132.1 ps on 22 endpoints after
   its ECO, and its mutants stay at 23 of 30 (`signoff/pending`).
+- The tile's outline (1.58:1 at 52%) misses the specification's 1.3:1 at
+  54%. It was widened to relieve the slice channels once the row memory
+  joined the slice row; a floorplan at the specified outline that routes is
+  still to be found.
 - The tile was still in detailed routing when this pass ended. Neither has a full sign-off run, and the top has no
   GDS yet.
 - Flat timing and the top's scan shift have not run on routed databases.
