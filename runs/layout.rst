@@ -149,3 +149,22 @@ Read again from the new extraction, the top has -49.3 ps of setup (TNS
 partition, the ECO's repair on global-route estimates of the rerouted nets
 cost setup that the extraction then showed. A second round with the
 extracted parasitics of the rerouted nets was not run.
+
+7 Tile routed without its repair (run P8)
+=========================================
+
+The tile was laid out again from its floorplan (a flow-script change had
+removed its routed stages), globally routed by the project's own step with
+the two blocked gcells allowed, and detail-routed to 4 markers on M4 at
+SRAM pins. The flow's repair after global routing is skipped for the tile,
+and its ECO did not run in this pass, so the long nets from the lanes to
+the slice collars were never buffered. The partial sign-off S3 reads::
+
+   FAIL  slack   setup/func/SS: -0.58004 ns, g_lane[1].u_lane/write_valid to
+                 u_slices/g_slice[4]...u_macro/wd_in[73]; 813 of 14525 endpoints miss
+   FAIL  electrical  slew/func/SS: 1047 pins over; worst ..._0786_/A2 1.745 ns
+   FAIL  routing rules/Short/M4: 2, rules/Metal_Spacing/M4: 2
+   PASS  drc, lvs, grid, placement, macros, corners, constrained, sdc
+
+These misses are the work of the ECO stage (repair_design on the long nets,
+then setup and hold) and are listed in ``signoff/pending``.

@@ -29,6 +29,7 @@ has been routed yet, so there is no DRC count.
    P6E    dbc_propagation   2      ECO         -132.1    -1,069.7   +4.9       0         0           0.46    14,930 (86.4 x 172.8)
    P7     dbc_tile          2      5_2 stop    n/a       n/a        -52.2 *    2         not routed  0.52    33,135 (229.0 x 144.7)
    T2     dbc_top           2      6_final     +15.7     0          -63.7      0         0           n/a     246,316 (1,086.0 x 226.8)
+   P8     dbc_tile          2      6_final     -580.0    -163,230   -105.9     2 (allowed)  4       0.52    33,135 (229.0 x 144.7)
    T2E    dbc_top           2      ECO         -49.3     -87.5      -48.5      0         0           n/a     246,316 (1,086.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
@@ -55,7 +56,10 @@ FF, and P6E agrees with the sign-off run S1 to 0.1 ps. P7 was stopped in
 detailed routing by the memory limit (two routers side by side) and was laid
 out again from its floorplan after a flow change. T2 is the top routed on
 the partitions' views (the tile's written after its tree, the propagation
-partition's after its ECO), timed with the functional constraints, and T2E is T2 after its ECO. ``layout.rst`` records P5 to T2.
+partition's after its ECO), timed with the functional constraints, and T2E is T2 after its ECO. P8 is the tile laid out again from its floorplan, globally routed by the
+project's own step without repair, and detail-routed to 4 markers; its ECO
+has not run. ``layout.rst`` records P5 to T2E, and ``signoff/`` the sign-off
+runs S1 to S3.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.
