@@ -16,25 +16,25 @@ and full scan.
 the middle of the north edge, the vector columns between the west and east
 chain pins.*
 
-The design is **not signed off**. In this pass the propagation partition and
-the top were routed to a clean detailed route and went through the scripted
-ECO, and the propagation partition went through the full sign-off with its
-GDS (SIGNOFF FAIL on setup only). The tile was laid out again after a flow
-change and was still routing when these figures were taken, so it has no
-sign-off run yet, and the top's GDS, which merges the tile's, does not exist.
-The top's figures rest on the partitions' views, the tile's written after
-its tree.
+The design is **not signed off**. In this pass every level was routed. The
+propagation partition went through its ECO and the full sign-off with its
+GDS (SIGNOFF FAIL on setup only). The top went through its ECO and a
+sign-off of the checks that need no GDS, on the partitions' views (the
+tile's written after its tree). The tile was laid out again late in the
+pass, routed to 4 markers without its repair or ECO, and went through a
+sign-off of its layout and timing checks. The top's GDS, which merges the
+tile's, was not streamed.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`. S1 is
-`signoff run signoff/dbc_propagation.toml --record`, and S2 a run of the
-top's checks that need no GDS (`runs/signoff/`).
+`signoff run signoff/dbc_propagation.toml --record`; S2 (top) and S3 (tile)
+are runs of the layout and timing checks alone (`runs/signoff/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); top +15.7 ps routed, -49.3 ps on 2 endpoints after its ECO (partial sign-off on the partitions' views) | S1, T2, S2 |
-| Hold at FF | no violation | propagation +4.9 ps (sign-off); top -63.7 ps routed, -48.5 ps on 17 endpoints after its ECO (partial sign-off) | S1, T2, S2 |
+| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); tile -580.0 ps on 813 endpoints before its ECO; top +15.7 ps routed, -49.3 ps on 2 endpoints after its ECO (partial sign-off on the partitions' views) | S1, S3, T2, S2 |
+| Hold at FF | no violation | propagation +4.9 ps (sign-off); tile -105.9 ps before its ECO; top -63.7 ps routed, -48.5 ps on 17 endpoints after its ECO (partial sign-off) | S1, S3, T2, S2 |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
@@ -43,7 +43,7 @@ top's checks that need no GDS (`runs/signoff/`).
 | Mutants | 26 of 30 and 14 of 20 | tile 26/30, 18/20; propagation 23/30 (open); top 26/30, 16/20 | `runs/mutants.rst` |
 | Scan chains | at most 1,200 flops | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 (core) and 302 (fabric) | stitch logs, `runs/scan.rst` |
 | Static IR drop | 1% in a partition | propagation passes (sign-off ir) | S1 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; the top passes the router's check (routing), with no GDS for DRC and LVS | S1, S2 |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes both with 4 router markers left; the top passes the router's check, with no GDS for DRC and LVS | S1, S3, S2 |
 | SLVT share | at most 32% of cells | propagation 12.4%, top 17.0% (final databases, taps and fill left out) | `runs/own_checks.rst` |
 | Outlines | tiles 1.3:1 at 54%, propagation 1:2 at 46% | tile 1.58:1 at 52% (miss, listed in `signoff/pending`), propagation 0.45 | `runs/own_checks.rst` |
 | Flat timing | setup and hold met across levels | not run on the sign-off outputs; on the routed top and propagation with the tile after its tree: setup -528.1 ps, hold -116.9 ps | `runs/own_checks.rst` |
@@ -95,8 +95,11 @@ Open:
   54%. It was widened to relieve the slice channels once the row memory
   joined the slice row; a floorplan at the specified outline that routes is
   still to be found.
-- The tile was still in detailed routing when this pass ended. Neither has a full sign-off run, and the top has no
-  GDS yet.
+- The tile's ECO has not run (setup -580 ps, 1,047 slew misses, 4 router
+  markers). The tile and the top have no full sign-off run, and the top has
+  no GDS yet.
+- The top's tree does not balance the partitions' insertion delay: their
+  registers are clocked 138 to 246 ps after the top's (`runs/layout.rst`).
 - Flat timing and the top's scan shift have not run on routed databases.
 - The `make signoff` wall time has not been measured.
 - RTL freeze is not declared: the flat timing and the tile's and top's
