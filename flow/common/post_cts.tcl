@@ -8,6 +8,7 @@
 # their variables.
 set_propagated_clock [all_clocks]
 source $::env(DBC_FLOW)/common/clock_balance.tcl
+source $::env(DBC_FLOW)/common/partition_balance.tcl
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(DBC_FLOW_SDC)]
 estimate_parasitics -placement
