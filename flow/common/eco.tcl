@@ -7,13 +7,15 @@
 # cells changed. A first version repaired once and kept the global-route
 # estimates of the rerouted nets, which the next extraction showed to be
 # 80 ps optimistic on the propagation partition, so rounds go on with a new
-# extraction until nothing is left or DBC_ECO_ROUNDS is reached.
+# extraction until nothing is left or DBC_ECO_ROUNDS is reached. The detailed
+# router routes the whole block again in each round (the tile's took two
+# hours on six threads at the routing stage), so one round is the default.
 # The ECO starts from the routing stage (6_1_fill is a copy of it on this
 # platform), so that running it again gives the same result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(DBC_ECO_ROUNDS)] ? $::env(DBC_ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(DBC_ECO_ROUNDS)] ? $::env(DBC_ECO_ROUNDS) : 1}]
 set grt_args {}
 if {[info exists ::env(DBC_GRT_ARGS)] && [lsearch $::env(DBC_GRT_ARGS) -allow_congestion] >= 0} {
   set grt_args -allow_congestion
