@@ -93,7 +93,9 @@ final-$(1):
 # which the flow's final report and GDS are redone.
 eco-$(1): final-$(1) $(DBC_BUILD)/$(1)/logs/6_eco.log
 
-$(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb $(DBC_ROOT)/flow/common/eco.tcl
+$(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb $(DBC_ROOT)/flow/common/eco.tcl \
+  $(DBC_ROOT)/flow/common/eco_extract.tcl
+	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco_extract.tcl,6_eco_extract)
 	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco.tcl,6_eco)
 	$$(call dbc_orfs,$(1)) do-6_report do-gds
 	touch $$@

@@ -2,25 +2,20 @@
 # eco.tcl : last slew, setup and hold repairs on the routed database
 # ============================================================================
 
-# Each round reads the extracted parasitics of the routed database, repairs
-# slew, setup and hold on them, and routes again only the nets whose pins or
-# cells changed. A first version repaired once and kept the global-route
-# estimates of the rerouted nets, which the next extraction showed to be
-# 80 ps optimistic on the propagation partition, so rounds go on with a new
-# extraction until nothing is left or DBC_ECO_ROUNDS is reached. The detailed
-# router routes the whole block again in each round (the tile's took two
-# hours on six threads at the routing stage), so one round is the default.
-# The ECO starts from the routing stage (6_1_fill is a copy of it on this
-# platform), so that running it again gives the same result.
+# The repairs read the extracted parasitics of the routed database
+# (eco_extract.tcl), and only the nets whose pins or cells change are routed
+# again. A first version repaired on global-route estimates of the nets it
+# had touched, which the next extraction showed 80 ps optimistic on the
+# propagation partition. The ECO starts from the routing stage (6_1_fill is
+# a copy of it on this platform), so that running it again gives the same
+# result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(DBC_ECO_ROUNDS)] ? $::env(DBC_ECO_ROUNDS) : 1}]
-set grt_args {}
-if {[info exists ::env(DBC_GRT_ARGS)] && [lsearch $::env(DBC_GRT_ARGS) -allow_congestion] >= 0} {
-  set grt_args -allow_congestion
-}
 set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_route.spef
+}
 
 # The sign-off's functional constraints, which hold the test ports. The
 # flow's own constraints leave scan_en free, and at the top its paths across
@@ -28,31 +23,14 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(DBC_FUNC_SDC)]
 
-define_process_corner -ext_model_index 0 X
-proc dbc_extract {tag} {
-  set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
+utl::info FLW 985 [format "Routed: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast." \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+utl::info FLW 987 "Routed: [sta::max_slew_violation_count] slew and\
+  [sta::max_capacitance_violation_count] capacitance violations."
 
-# Figures of the current parasitics; returns 1 when something is left
-proc dbc_report {label} {
-  set setup [sta::worst_slack -max -corner slow]
-  set hold [sta::worst_slack -min -corner fast]
-  utl::info FLW 985 [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast." $label \
-    $setup $hold]
-  report_check_types -max_slew -max_capacitance -violators
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  utl::info FLW 987 "$label: $slew slew and $cap capacitance violations."
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0}]
-}
-
-# Connections of a net: a net whose pins or cells change loses its wires,
-# so that the router routes it again.
+# Connections of a net
+# A net whose pins or cells change loses its wires, so that the router
+# routes it again.
 proc dbc_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -61,81 +39,74 @@ proc dbc_signature {net} {
   }
   return [lsort $pins]
 }
-
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-for {set round 1} {$round <= $rounds} {incr round} {
-  dbc_extract $round
-  if {![dbc_report "Round $round, extracted"]} {
-    break
-  }
-  set before {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set before [$net getName] [dbc_signature $net]
-    }
-  }
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # Repairs
-  remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-
-  # Only new and resized cells move in legalisation, so that the nets of
-  # the cells around them keep their wires.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set legal [expr {![catch {detailed_placement} message]}]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {!$legal} {
-    utl::warn FLW 988 "Legalisation with unchanged cells fixed failed ($message); all cells may move."
-    detailed_placement
-  }
-  check_placement
-
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dbc_signature $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
-    }
-  }
-  utl::info FLW 986 "Round $round: $touched nets rerouted by the ECO."
-  global_route -end_incremental {*}$grt_args
-
-  # The same detailed router settings as the routing stage
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  if {$round == $rounds} {
-    dbc_extract last
-    dbc_report "After round $round, extracted"
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [dbc_signature $net]
   }
 }
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repairs
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# Legalisation
+# Only new and resized cells move, so that the nets of the cells around
+# them keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  utl::warn FLW 988 "Legalisation with unchanged cells fixed failed ($message); all cells may move."
+  detailed_placement
+}
+check_placement
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dbc_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::info FLW 986 "$touched nets rerouted by the ECO."
+set grt_args {}
+if {[info exists ::env(DBC_GRT_ARGS)] && [lsearch $::env(DBC_GRT_ARGS) -allow_congestion] >= 0} {
+  set grt_args -allow_congestion
+}
+global_route -end_incremental {*}$grt_args
+
+# Routing
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -3,33 +3,17 @@
 # ============================================================================
 
 # The flow's own step ends every incremental route with a congestion check
-# that cannot be relaxed, and stops on the tile's two blocked channel gcells;
-# with those gcells allowed, its incremental route after the repair ran for
-# over 12 minutes on one core without ending. This step routes, repairs slew,
-# setup and hold on the global routes, legalises, and routes again from the
-# start rather than incrementally. Without the repair, the tile's lane write
-# nets detoured around the slice channels and reached 1.7 ns of slew at the
-# slice inputs (run P8: setup -538 ps here, -580 ps at sign-off).
+# that cannot be relaxed, and stops on the tile's two blocked channel gcells.
+# This step routes once, repairs nothing, and leaves the repair to the ECO,
+# which reads the extracted parasitics of the routed tile. A repair here on
+# global-route parasitics reroutes each changed net incrementally, and on
+# the tile its repair_design had done 8,000 of 43,492 nets after 12 minutes
+# on one core, so it was stopped.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair on the global routes
-# The post-tree hook frees the hold delay cells in its own session only.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-
-# Second route of every net, on the repaired placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
