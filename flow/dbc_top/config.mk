@@ -49,6 +49,16 @@ export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.50
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The top's registers line the south strip across the whole row. With the
+# tree builder's default clusters, ten broadcast registers saw 76 ps of clock
+# slew at TT against 60 ps, so leaf clusters are kept small.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
+
+# ============================================================================
 # Scan
 # ============================================================================
 
