@@ -30,12 +30,18 @@ utl::info FLW 987 "Routed: [sta::max_slew_violation_count] slew and\
 
 # Connections of a net
 # A net whose pins or cells change loses its wires, so that the router
-# routes it again.
+# routes it again. The threshold-voltage flavours of a cell share its layout,
+# so a swap between them keeps the wires: rerouting the high-fanout nets
+# around two swapped cells took the propagation partition from -48.8 ps to
+# -115.1 ps.
+proc dbc_footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]
+}
 proc dbc_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[dbc_footprint [$inst getMaster]]"
   }
   return [lsort $pins]
 }
@@ -47,7 +53,7 @@ foreach net [$block getNets] {
 }
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [dbc_footprint [$inst getMaster]]
 }
 
 # Repairs
@@ -60,12 +66,12 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 # Legalisation
-# Only new and resized cells move, so that the nets of the cells around
-# them keep their wires.
+# Only new cells and cells of a new size move, so that the nets of the
+# cells around them keep their wires.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [dbc_footprint [$inst getMaster]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
