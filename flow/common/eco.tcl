@@ -109,7 +109,11 @@ if {[info exists ::env(DBC_GRT_ARGS)] && [lsearch $::env(DBC_GRT_ARGS) -allow_co
 global_route -end_incremental {*}$grt_args
 
 # Routing
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -41,6 +41,12 @@ export PLACE_DENSITY          = 0.62
 # iterations did not clear them). The detailed router takes them.
 export DBC_GRT_ARGS           = -allow_congestion
 
+# The detailed router brought the tile from 16,145 violations after its first
+# pass to 7 after its tenth, at SRAM pin edges in the slice channels, and then
+# took about 7 minutes an iteration without clearing them. It stops after the
+# eighth, and the ECO's router takes the rest.
+export DETAILED_ROUTE_END_ITERATION = 8
+
 # With those two gcells, the incremental global route after the repair that
 # follows it ran for over 12 minutes on one core without ending. The tile
 # skips that repair, and the ECO on the routed database takes its place.
