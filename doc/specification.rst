@@ -1147,12 +1147,14 @@ the top. Its runs are listed below.
                                at 2
 
    +test=frontier              a 255-row frontier       labels against the
-                               slice, a core point      model, no split cluster
-                               reached only by the
-                               last row, the late row
-                               in tile 0 and in tile
+                               slice, a core point      model, no split cluster,
+                               reached only by the      labels of the lone
+                               last row, the late row   points against the
+                               in tile 0 and in tile    bench's own reference
                                3, a line of core
-                               points
+                               points, then 608 lone
+                               points that each seed
+                               a cluster
 
    +test=overflow              a 1,030-beat input,      first 1,024 kept,
                                then a normal frame      OVERFLOW set, next
@@ -1196,10 +1198,28 @@ the top. Its runs are listed below.
                                groups, EPSILON from     the bench's own
                                2^4 to 2^24, one pair    reference
                                on the threshold
+
+   +test=bist_fault            in the memory fault      bist_fail, BIST_STATUS
+                               bench, BIST runs with a  and only the faulty
+                               stuck-at cell in slice   macro's bit in
+                               6 of u_tile_west_near    BIST_RESULT0 and
+                               and in the labels, a     BIST_RESULT1, fail bits
+                               run on good memories     cleared by the next
+                               after them, a core       run, results kept in
+                               reset after a faulty     the registers through
+                               run                      a core reset
    ==========================  =======================  =======================
 
-The runs simulate 857 us together. Side by side on two cores they took 13 to
-14 s of CPU time, within the 40 s that the testbench is held to.
+The memory fault run belongs to a second bench, which is the testbench with a
+stuck-at cell bound into every SRAM model. Each level's sign-off configuration
+lists it as an extra bench, because the design's own bench may not reach
+inside the design. Its run counts for coverage and mutants, but not at a
+release.
+
+The runs simulate 949 us together. Side by side on two cores of a loaded
+machine they took 17.0 to 20.0 s of CPU time, against 14.7 to 17.3 s without
+the lone-point frame, within the 40 s that the testbench is held to. The
+memory fault run simulates 31 us in about 0.5 s.
 The workload run prints ``FIGURE matrix_cycles``, ``FIGURE lanes`` and ``FIGURE
 frame_cycles``, and its activity gives the power for IR analysis. The sign-off
 command checks the testbench on the RTL and the netlists, coverage, mutants,

@@ -190,3 +190,43 @@ so this draw cannot reach the bar by testing alone. The top level was not
 run for coverage before the change, and its mutant figure before the change
 is taken from the earlier record. No gate-level run was made with the new
 testbench.
+
+7 Memory fault bench
+====================
+
+Five survivors lived only because no memory fails in simulation, and one
+(propagation number 20) needed detection 601 to be the lowest unvisited
+core point at a seed search. Two runs were added. ``+test=bist_fault`` runs
+BIST four times in a second bench, the testbench with a stuck-at cell bound
+into every SRAM model: a fault in the label memory, a fault in slice 6 of
+``u_tile_west_near``, a run on good memories, and a faulty run followed by a
+core reset. Each checks ``bist_fail``, ``BIST_STATUS`` and only the faulty
+macro's bit in ``BIST_RESULT0`` and ``BIST_RESULT1``. The bench may not reach
+inside the design, so each level's sign-off configuration lists the second
+bench under ``[[extra_bench]]``, which counts for coverage and mutants but
+not at a release. The frontier run now ends with 608 lone points, each of
+which seeds its own cluster.
+
+Each new check was seen to fail on a temporary bad edit (fault write
+disabled, the wrong macro's bit expected, the fault left on in the good run,
+no core reset, a wrong expected label), each reported by its own ``BENCH
+FAIL`` line. The runs of ``signoff run --only lock,design,bench,coverage,mutants``
+gave:
+
+.. table:: Mutants and coverage with the memory fault bench
+
+   ================  ===================  ===================  ======================  ===================
+   Level             All (before, after)  Control              Own bench alone (all)   Lines, branches
+   ================  ===================  ===================  ======================  ===================
+   dbc_tile          26/30, 27/30         18/20, 18/20         86.7%                   100%, 100%
+   dbc_propagation   23/30, 25/30         14/20, 17/20         80.0%                   100%, 100%
+   dbc_top           26/30, 26/30         16/20, 17/20         86.7%                   99.5%, 98.3%
+   ================  ===================  ===================  ======================  ===================
+
+Newly caught are propagation 6, 20, 92, 93 and 102, and tile 4. The
+propagation partition stays below its bar of 85% with 25 of 30: survivors
+4, 11, 15, 21 and 29 change no port value for the reasons in section 5, and
+no further test was tried against them. The runs simulate 949 us, and the
+eleven runs took 17.0 to 20.0 s of CPU side by side on two loaded cores.
+Top survivor 19 would be caught by faulting every macro in turn, which was
+not added. No gate-level run was made with the new bench.

@@ -84,3 +84,42 @@ reason = "the partition has no reset synchronizer or other logic that test mode 
 [[retimed]]
 registers = ["u_east_rows.group_sum_q*", "u_west_rows.group_sum_q*", "u_east_rows.total_q*", "u_west_rows.total_q*"]
 reason    = "Yosys maps each 16-entry group-sum array to one 96-bit register under the name of entry 0, so the array and the total that it feeds are compared by the random runs"
+
+# ----------------------------------------------------------------------------
+# Memory fault bench
+# ----------------------------------------------------------------------------
+
+# The testbench with a stuck-at cell bound into every SRAM model. It is a
+# bench of its own because the design's bench may not reach inside the
+# design.
+[[extra_bench]]
+top       = "dbc_tb"
+plusargs  = ["+test=bist_fault"]
+timescale = "1ns/1ps"
+files     = [
+  "rtl/tile/dbc_tile.sv",
+  "rtl/tile/dbc_tile_chain.sv",
+  "rtl/tile/dbc_tile_frontier.sv",
+  "rtl/tile/dbc_tile_lane.sv",
+  "rtl/tile/dbc_tile_rows.sv",
+  "rtl/tile/dbc_tile_slices.sv",
+  "rtl/top/dbc_bist_controller.sv",
+  "rtl/top/dbc_broadcast.sv",
+  "rtl/top/dbc_core_reset_tree.sv",
+  "rtl/top/dbc_detection_list.sv",
+  "rtl/top/dbc_frame_control.sv",
+  "rtl/top/dbc_label_output.sv",
+  "rtl/top/dbc_matrix_sequencer.sv",
+  "rtl/top/dbc_regs.sv",
+  "rtl/top/dbc_regs_apply.sv",
+  "rtl/top/dbc_regs_status.sv",
+  "rtl/top/dbc_top.sv",
+  "tb/dbc_tb_ahb_master.sv",
+  "tb/dbc_tb_label_sink.sv",
+  "tb/dbc_tb_port_monitor.sv",
+  "tb/dbc_tb_stream_source.sv",
+  "tb/dbc_tb_reference.sv",
+  "tb/dbc_tb.sv",
+  "tb/dbc_tb_fault_256x64.sv",
+  "tb/dbc_tb_fault_256x128.sv",
+]

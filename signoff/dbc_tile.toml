@@ -66,3 +66,42 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces flops by scan flops and stitches the chains, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Memory fault bench
+# ----------------------------------------------------------------------------
+
+# The testbench with a stuck-at cell bound into every SRAM model. It is a
+# bench of its own because the design's bench may not reach inside the
+# design.
+[[extra_bench]]
+top       = "dbc_tb"
+plusargs  = ["+test=bist_fault"]
+timescale = "1ns/1ps"
+files     = [
+  "rtl/propagation/dbc_frontier_merge.sv",
+  "rtl/propagation/dbc_label_store.sv",
+  "rtl/propagation/dbc_lowest_index.sv",
+  "rtl/propagation/dbc_outstanding_rows.sv",
+  "rtl/propagation/dbc_propagation.sv",
+  "rtl/propagation/dbc_seed_search.sv",
+  "rtl/top/dbc_bist_controller.sv",
+  "rtl/top/dbc_broadcast.sv",
+  "rtl/top/dbc_core_reset_tree.sv",
+  "rtl/top/dbc_detection_list.sv",
+  "rtl/top/dbc_frame_control.sv",
+  "rtl/top/dbc_label_output.sv",
+  "rtl/top/dbc_matrix_sequencer.sv",
+  "rtl/top/dbc_regs.sv",
+  "rtl/top/dbc_regs_apply.sv",
+  "rtl/top/dbc_regs_status.sv",
+  "rtl/top/dbc_top.sv",
+  "tb/dbc_tb_ahb_master.sv",
+  "tb/dbc_tb_label_sink.sv",
+  "tb/dbc_tb_port_monitor.sv",
+  "tb/dbc_tb_stream_source.sv",
+  "tb/dbc_tb_reference.sv",
+  "tb/dbc_tb.sv",
+  "tb/dbc_tb_fault_256x64.sv",
+  "tb/dbc_tb_fault_256x128.sv",
+]

@@ -106,3 +106,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces flops by scan flops and stitches the chains, and the RTL ties the top's own scan_out bits low"
+
+# ----------------------------------------------------------------------------
+# Memory fault bench
+# ----------------------------------------------------------------------------
+
+# The testbench with a stuck-at cell bound into every SRAM model. It is a
+# bench of its own because the design's bench may not reach inside the
+# design.
+[[extra_bench]]
+top       = "dbc_tb"
+plusargs  = ["+test=bist_fault"]
+timescale = "1ns/1ps"
+files     = [
+  "tb/dbc_tb_ahb_master.sv",
+  "tb/dbc_tb_label_sink.sv",
+  "tb/dbc_tb_port_monitor.sv",
+  "tb/dbc_tb_stream_source.sv",
+  "tb/dbc_tb_reference.sv",
+  "tb/dbc_tb.sv",
+  "tb/dbc_tb_fault_256x64.sv",
+  "tb/dbc_tb_fault_256x128.sv",
+]
