@@ -168,3 +168,79 @@ the slice collars were never buffered. The partial sign-off S3 reads::
 
 These misses are the work of the ECO stage (repair_design on the long nets,
 then setup and hold) and are listed in ``signoff/pending``.
+
+8 ECO on extracted parasitics (runs P9 and P10)
+===============================================
+
+The ECO of the first pass repaired on global-route estimates of the nets it
+had touched, and the next extraction showed them optimistic: the
+propagation partition went from -48.8 ps to -132.1 ps. The ECO now reads
+the routed database's extracted parasitics and starts from the routing
+stage, so that it gives the same result when run again. Three faults were
+found on the way, each from the tool's own lines.
+
+- Extraction in the ECO's own session left the detailed router with the
+  wires of every net to route again. The tile's first pass read
+  ``Completing 30% with 686897 violations``, and the propagation
+  partition's ended its first pass with 2,337,960 violations, reported
+  ``checkConnectivity break`` on 2,161 nets that the ECO had not touched,
+  and crashed. The extraction now runs in a session of its own
+  (``flow/common/eco_extract.tcl``); the propagation partition's router
+  then read 200 violations at 30% of its first pass, 719 after it and 0
+  at the end.
+- The repair swapped two cells of the seed search to another threshold
+  voltage, and the net signature took the new master for a change, so the
+  high-fanout nets around them were routed again. The repair's own figure
+  was +9.5 ps, and the flow's final report read -115.1 ps. A swap between
+  flavours of one layout now keeps the wires, and such cells stay fixed in
+  legalisation.
+- A repair on the tile's global routes, ahead of detailed routing, reroutes
+  each changed net incrementally. Its ``repair_design`` had done 8,000 of
+  43,492 nets after 12 minutes on one core and was stopped; the tile's own
+  global-route step routes only, as before.
+
+An edit of ``flow/common/global_route.tcl`` changed the layout stamp of
+the propagation partition as well, so its routed stages were removed and
+it was laid out again from its floorplan (run P10). The tile was laid out
+again after the first of these edits (run P9).
+
+9 Detailed routing of the tile (run P9)
+=======================================
+
+The tile's router went from 16,145 violations after its first pass to 7
+after its tenth, all at SRAM pin edges on M4 in the slice channels::
+
+   violation type: Short
+       srcs: net:write_slice\[3\] inst:u_slices/g_slice\[3\].u_collar/g_wide.u_sram/u_macro
+       bbox = (89.4720, 69.4080) - (89.7950, 69.4320) on Layer M4
+
+From the tenth pass on each took about 7 minutes on 14 threads without
+clearing them, and 54 passes were left to the default limit, so the run was
+stopped. The tile's router now stops after its eighth pass, and the ECO's
+router has the same limit.
+
+10 Core-clock trunk at the top
+==============================
+
+The tree builder took the partitions' insertion delay into account only in
+part (section 5). ``flow/common/partition_balance.tcl`` now runs after the
+tree on a level that holds partitions. It puts stages in front of each early
+partition pin and at the root net of the top's register tree, and the same
+stages in front of the top's SRAMs, so that they keep their place ahead of
+the registers that drive them. The stage delay is measured in each pass.
+Run on the first pass's tree (run T2, slow corner, placement estimates), it
+gave the arrivals below.
+
+.. table:: Registers' clock arrival, slow corner, before and after the balance step
+
+   ==================  ===========  ===========  ======
+   Group               Before (ps)  After (ps)   Stages
+   ==================  ===========  ===========  ======
+   top registers       1,257.1      1,473.5      7
+   u_tile_west_far     1,439.1      1,480.2      1
+   u_tile_west_near    1,344.0      1,468.0      3
+   u_propagation       1,405.9      1,483.5      4
+   u_tile_east_near    1,379.7      1,468.5      2
+   u_tile_east_far     1,474.1      1,474.1      0
+   spread              217.0        15.6
+   ==================  ===========  ===========  ======
