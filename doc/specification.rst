@@ -1249,6 +1249,19 @@ the rest, as listed below.
                                layers, M6 band, chain lengths and domains
    ==========================  ================================================
 
+13.1 RTL freeze
+---------------
+
+The RTL of all three levels is frozen as it stands after the change that gave
+the top a third core scan chain (section 8), which the scan stitch called for
+with 2,504 core-domain flops at the top. Most misses of the first full pass lie in
+floorplan, clock tree, repair and constraints. The one that may still call
+for an RTL change is the propagation partition's setup miss from the seed
+index to the frontier-valid registers. From freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message and entered in the Donnerpass-DBC design review, and is
+followed by the testbench, coverage and mutant runs at every level.
+
 This document holds no measured figure. The results of each run are kept in the
 run records, and the Donnerpass-DBC design review names the run that covers
 each fault found in the plan.

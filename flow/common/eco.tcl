@@ -102,6 +102,43 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 986 "$touched nets rerouted by the ECO."
+
+# Neighbours of new and resized cells
+# Their pins can lose every access point to the new cells (DRT-1231 on a
+# tile lane's scan enable), so their nets are routed again as well.
+set bucket 2000
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend buckets "[expr {$x / $bucket}],$y" $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [dbc_footprint [$inst getMaster]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $bucket}]
+  foreach key [list "[expr {$column - 1}],$y" "$column,$y" "[expr {$column + 1}],$y"] {
+    if {![dict exists $buckets $key]} {
+      continue
+    }
+    foreach other [dict get $buckets $key] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::info FLW 990 "$neighbours more nets of neighbouring cells rerouted."
 set grt_args {}
 if {[info exists ::env(DBC_GRT_ARGS)] && [lsearch $::env(DBC_GRT_ARGS) -allow_congestion] >= 0} {
   set grt_args -allow_congestion
@@ -113,7 +150,34 @@ set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+# A pin next to new cells can lose its access point (DRT-1231) on a net
+# that kept its wires. Those nets lose their wires too, and the router runs
+# again.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
+    break
+  }
+  flush stdout
+  set handle [open $::env(LOG_DIR)/6_eco.log]
+  set log [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$log"]
+  if {$attempt == 4 || [llength $pins] == 0} {
+    error $message
+  }
+  set pin_name [lindex $pins end]
+  set inst [$block findInst [regsub -all {\\} [regsub {/[^/]+$} $pin_name {}] {}]]
+  if {$inst eq "NULL"} {
+    error "No instance for $pin_name: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 989 "No access point at $pin_name; its cell's nets are routed again."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
