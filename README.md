@@ -16,14 +16,16 @@ and full scan.
 the middle of the north edge, the vector columns between the west and east
 chain pins.*
 
-The design is **not signed off**. In this pass every level was routed. The
-propagation partition went through its ECO and the full sign-off with its
-GDS (SIGNOFF FAIL on setup only). The top went through its ECO and a
-sign-off of the checks that need no GDS, on the partitions' views (the
-tile's written after its tree). The tile was laid out again late in the
-pass, routed to 4 markers without its repair or ECO, and went through a
-sign-off of its layout and timing checks. The top's GDS, which merges the
-tile's, was not streamed.
+The design is **not signed off**. In the second pass the ECO was rebuilt to
+repair on extracted parasitics, the top's core-clock trunk was balanced to
+the partitions' insertion delay, and the propagation partition (run P10) and
+the tile (run P9) were laid out again from their floorplans. The
+propagation partition went through its ECO, GDS and full sign-off. The tile
+was routed to 35 router markers (its router now stops after eight passes)
+with its GDS; its ECO was still running when this was written. The top was
+rebuilt on the partitions' routed views. The RTL is frozen (Donnerpass-DBC
+specification, section 13.1). Each figure below names its run, and
+`runs/layout.rst` records the faults found on the way.
 
 ## Targets and results
 
