@@ -31,6 +31,9 @@ has been routed yet, so there is no DRC count.
    T2     dbc_top           2      6_final     +15.7     0          -63.7      0         0           n/a     246,316 (1,086.0 x 226.8)
    P8     dbc_tile          2      6_final     -580.0    -163,230   -105.9     2 (allowed)  4       0.52    33,135 (229.0 x 144.7)
    T2E    dbc_top           2      ECO         -49.3     -87.5      -48.5      0         0           n/a     246,316 (1,086.0 x 226.8)
+   P9     dbc_tile          2      6_final     -564.5    -141,450   -105.9     2 (allowed)  35      0.52    33,135 (229.0 x 144.7)
+   P10    dbc_propagation   2      6_final     -48.8     -93.1      +2.4       0         0           0.46    14,930 (86.4 x 172.8)
+   P10E   dbc_propagation   2      ECO         -115.3    -758.2     see S4     0         0           0.46    14,930 (86.4 x 172.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -58,8 +61,12 @@ out again from its floorplan after a flow change. T2 is the top routed on
 the partitions' views (the tile's written after its tree, the propagation
 partition's after its ECO), timed with the functional constraints, and T2E is T2 after its ECO. P8 is the tile laid out again from its floorplan, globally routed by the
 project's own step without repair, and detail-routed to 4 markers; its ECO
-has not run. ``layout.rst`` records P5 to T2E, and ``signoff/`` the sign-off
-runs S1 to S3.
+has not run. P9 and P10 are the tile and the propagation partition laid out
+again from their floorplans after flow-script changes removed their routed
+stages; P9's router stops after eight passes. Their figures are the flow's
+final report (SS, extracted) and, for hold, the ECO's reading of the routed
+database at FF. P10E is P10 after the ECO on extracted parasitics.
+``layout.rst`` records P5 to P10E, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.
