@@ -166,7 +166,11 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     error $message
   }
   set pin_name [lindex $pins end]
-  set inst [$block findInst [regsub -all {\\} [regsub {/[^/]+$} $pin_name {}] {}]]
+  set inst_name [regsub {/[^/]+$} $pin_name {}]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {\\} $inst_name {}]]
+  }
   if {$inst eq "NULL"} {
     error "No instance for $pin_name: $message"
   }
