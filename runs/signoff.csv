@@ -15,3 +15,19 @@ dbc_propagation,setup_slack_ns,-0.115281
 dbc_propagation,synth_cells,42345
 dbc_propagation,timed_endpoints,44607
 dbc_propagation,wire_length_um,462324
+dbc_tile,bench_bist_cycles,10283
+dbc_tile,bench_frame_cycles,137760
+dbc_tile,bench_lanes,2
+dbc_tile,bench_matrix_cycles,131090
+dbc_tile,cell_area_um2,5861.07
+dbc_tile,core_area_um2,33135.1
+dbc_tile,die_area_um2,34768.1
+dbc_tile,excepted_endpoints,0
+dbc_tile,exceptions,6
+dbc_tile,hold_slack_ns,-0.105866
+dbc_tile,period_ns,1
+dbc_tile,power_mw,65.7479
+dbc_tile,setup_slack_ns,-0.564506
+dbc_tile,synth_cells,31756
+dbc_tile,timed_endpoints,46716
+dbc_tile,wire_length_um,637983
