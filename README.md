@@ -18,14 +18,19 @@ chain pins.*
 
 The design is **not signed off**. In the second pass the ECO was rebuilt to
 repair on extracted parasitics, the top's core-clock trunk was balanced to
-the partitions' insertion delay, and the propagation partition (run P10) and
-the tile (run P9) were laid out again from their floorplans. The
-propagation partition went through its ECO, GDS and full sign-off. The tile
-was routed to 35 router markers (its router now stops after eight passes)
-with its GDS; its ECO was still running when this was written. The top was
-rebuilt on the partitions' routed views. The RTL is frozen (Donnerpass-DBC
-specification, section 13.1). Each figure below names its run, and
-`runs/layout.rst` records the faults found on the way.
+the partitions' insertion delay, and the propagation partition (run P10)
+and the tile (run P9) were laid out again from their floorplans. Full
+sign-off runs: propagation partition S4 on P10 after its ECO (SIGNOFF FAIL
+on scan-enable slew; setup -115.3 ps and mutants open; 24 checks pass) and
+tile S5 on P9 before its ECO (SIGNOFF FAIL on structure, IR and two LVS
+shorts from router markers; slack -564.5 ps, slew, routing and clock slew
+open; 20 checks pass), both in `runs/signoff/`. The tile's ECO stopped on a
+pin without access point and has not landed. The top was routed to GDS
+with 0 router violations on the tile's P9 views (flow report: setup -1,038
+ps with the flow's own constraints, which leave scan_en free); its sign-off
+has not been run on this database. The RTL is frozen (Donnerpass-DBC
+specification, section 13.1). The tables below still carry first-pass
+figures where no second-pass run replaced them.
 
 ## Targets and results
 
