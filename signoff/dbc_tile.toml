@@ -68,6 +68,23 @@ stage  = "layout"
 reason = "the flow replaces flops by scan flops and stitches the chains, and the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# Bit 1 of a tile's chain_in_valid would flag a word that came from beyond
+# the tile at its far side. Only near tiles receive a chain, from a far tile
+# whose own chain input the top ties to 0 (specification, sections 5.3 and
+# 6.2), so the bit is always 0 and the chain register keeps only the far
+# tile's own-row bit. The tile has no reset synchronizer: its reset comes
+# registered from the top (specification, section 9.2), so test_mode, which
+# holds the synchronizers out of reset, has nothing to hold in the tile. Both
+# ports stand for the tile's port list in the specification, section 5.3.
+[[allow]]
+what   = "unread_input"
+names  = ["chain_in_valid[1]", "test_mode"]
+reason = "chain_in_valid[1] is always 0 (far tiles' chain input tied to 0 at the top); the tile has no reset synchronizer for test_mode to hold"
+
+# ----------------------------------------------------------------------------
 # Memory fault bench
 # ----------------------------------------------------------------------------
 
