@@ -164,11 +164,25 @@ clock edge of its cycle.
    Run time                12.2 min            13.4 min
    ======================  ==================  ==================
 
+Run on the routed top
+---------------------
+
+``make scan-shift-dbc_top`` on the routed top (its ``6_final`` database, laid
+out on the tile's run P9 and the propagation partition's run P10E), with the
+partitions' own ``6_final`` databases, traced 44 chains: 32 through the four
+tiles (830 to 834 flops), 8 through the propagation partition, three core
+chains of the top (834 and 835 flops) and the fabric chain (302). Each
+chain passes one AND gate with scan_en (the scan-output gating), and chains
+40 and 41 end inverted. The four synchronizer flops with an
+asynchronous clear are on no chain, and no chain ends on a synchronizer's
+first stage. The shift simulation (Icarus, 986 cycles at 10 ns, 50 ps flop
+output delay) ended ``SCAN SHIFT PASS`` with 0 errors on every chain, in
+about 10 minutes. The lines are in runs/scan_shift_top.txt.
+
 5 Not run
 =========
 
-The tile's routed database and the top's placed database were not
-available, so ``scan-chains-dbc_top``, ``scan-shift-dbc_top`` and the tile's
-checks at ``6_final`` are still to run. The reset simulation covers one
-sequence, both resets from an unknown start, and not a reset of one domain
-alone.
+The bad-input runs of the top's shift (a moved and a swapped SI pin, a chain
+made one flop too long) were run on the scratch copy above, not on the routed
+top. The reset simulation covers one sequence, both resets from an unknown
+start, and not a reset of one domain alone.

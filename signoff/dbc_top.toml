@@ -63,17 +63,20 @@ from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "fabric_rst_n"]
-modes  = ["shift"]
-reason = "test_mode holds the synchronizer clears inactive, so neither reset reaches a register while chains shift"
+# The shift mode only shifts the chains and the crossing search leaves it
+# out, so an entry of its own for the reset bypass in shift would match
+# nothing. test_mode holds the synchronizer clears inactive there.
 
 # Configuration apply, fabric to core and back
+# The acknowledge register is gated by the core port enable, which falls at
+# once with the core reset port and rises while the acknowledge register is
+# still held in its synchronous reset, so the gate cannot glitch
+# (specification, section 9.2; interface specification, section 3.1).
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.apply_request", "u_regs.u_apply.ack"]
-reason = "four-phase request and acknowledge of the apply, each through a two-stage synchronizer"
+scheme   = "synchroniser"
+from     = ["u_regs.apply_request", "u_regs.u_apply.ack_held"]
+gated_by = ["u_core_reset_sync.port_enable"]
+reason   = "four-phase request and acknowledge of the apply, each through a two-stage synchronizer; the acknowledge is hidden by the core port enable during a core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,6 +99,23 @@ reason = "held status and counters, stable while the request is high and loaded 
 scheme = "static"
 from   = ["bist_mode", "test_mode", "scan_en"]
 reason = "held for a whole mode by the tester, and changed only while the engine is idle"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+# The interface specification, sections 2.2 and 2.3: label words carry 0 in
+# bits 31:26, hresp is always OKAY, and the slave ignores haddr[1:0], hsize
+# and htrans[0] (a transfer is decoded on htrans[1]).
+[[allow]]
+what   = "constant_output"
+names  = ["hresp", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "label word bits 31:26 are 0 and hresp is always OKAY (interface specification, sections 2.2 and 2.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every transfer reads or writes a whole word and is decoded on htrans[1] (interface specification, section 2.3)"
 
 # ----------------------------------------------------------------------------
 # Scan
