@@ -73,6 +73,11 @@ reason = "each reset is asserted asynchronously and released through the two-sta
 # still held in its synchronous reset, so the gate cannot glitch
 # (specification, section 9.2; interface specification, section 3.1).
 [[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.port_enable"]
+reason = "the core port enable falls at once with the core reset port and hides the apply acknowledge; in the fabric domain it reaches only the acknowledge synchronizer's first stage"
+
+[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_regs.apply_request", "u_regs.u_apply.ack_held"]
 gated_by = ["u_core_reset_sync.port_enable"]

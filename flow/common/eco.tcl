@@ -65,6 +65,39 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
+# Port buffers
+# Scan stitching after placement joined the top's own scan_out ports 41 and
+# 42 straight to the last gate of their chains (port_buffers in the top's
+# sign-off run S6). Each output port whose driver is not a buffer gets one
+# beside the port.
+set port_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set master [[[lindex $drivers 0] getInst] getMaster]
+  if {[$master isBlock] || [regexp {^(BUF|HB|TIE)} [$master getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  utl::info FLW 991 "Buffer added at output port [$bterm getName], driven by [$master getName]."
+  incr port_buffers
+}
+utl::info FLW 992 "$port_buffers output ports buffered."
+
 # Legalisation
 # Only new cells and cells of a new size move, so that the nets of the
 # cells around them keep their wires.
