@@ -225,7 +225,55 @@ port load set after the parasitics was also timed wrongly until they were
 read again (747 ps against 852 ps on that case), so all SPEFs are read again
 after the constraints.
 
-5 Bad inputs
+5 Flat timing on the sign-off outputs
+=====================================
+
+``make flat-timing`` ran on copies of the sign-off command's outputs
+(``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``) of the tile's
+run S5 (layout P9, before its ECO), the propagation partition's S4 (P10E)
+and the top's S6 (T3), taken once all three existed, with
+``FLAT_FROM`` pointing at the copies. Every instance was annotated
+completely (0 unannotated and 0 partly annotated drivers in all 36 level
+readings; 3,252 drivers without a load were left out). The six sessions
+took about 40 minutes on one core. The check ended ``FLAT TIMING FAIL``;
+its lines are in ``runs/flat_timing_s6.txt``.
+
+.. table:: Flat timing on the sign-off outputs (WNS in ps)
+
+   =====  ========  =======  =======  =====================  =====================
+   Mode   Setup SS  Hold SS  Hold FF  Worst boundary setup   Worst boundary hold
+   =====  ========  =======  =======  =====================  =====================
+   func   -562.3    -79.7    -109.5   -553.4 (east far)      -53.4 SS, -44.4 FF
+                                                             (west near)
+   shift  +90.2     -55.2    -90.1    +5,176.8               -53.4 SS, -44.4 FF
+   bist   -562.3    -79.7    -109.5   -553.4 (east far)      -53.4 SS, -44.4 FF
+   =====  ========  =======  =======  =====================  =====================
+
+The setup TNS in func is -580,722 ps: most of it lies inside the tiles,
+whose own sign-off S5 shows -564.5 ps on 813 endpoints (lane write data into
+the slice SRAMs). The worst path through a partition boundary runs from the
+propagation partition's frontier register to the east far tile's frontier
+input, shortened below::
+
+   Startpoint: u_propagation/u_merge/frontier_bits[861]$_SDFF_PP0_
+   Endpoint: u_tile_east_far/u_frontier/incoming_bits[93]$_DFF_P_
+     Fanout   Cap   Slew   Delay    Time   Description
+          1  92.2   23.7    32.8  1009.7 v u_propagation/place5477/Y (BUFx6f_ASAP7_75t_L)
+          1   1.1  126.0  1254.1  2263.8 v u_tile_east_far/hold9521/Y (HB4xp67_ASAP7_75t_R)
+                                  -553.4   slack (VIOLATED)
+
+The net carries 92.2 fF with no repeater from the propagation partition's
+last buffer to the far tile's hold buffer, which then takes 1,254 ps. The
+top's own sign-off (S6), which reads the partitions' Liberty views, passes
+these paths, so the views do not carry what the net's slew does to the far
+tile's first cell; this was not traced further. The next boundary misses are ``scan_in[12]`` into the
+west near tile (-205.9 ps, the functional budget of the scan ports, as in
+S6) and ``scan_in[20]`` into the east near tile (-39.2 ps). The hold misses
+at the boundaries are the broadcast nets from the top into the tiles
+(``u_broadcast/bcast_data`` to ``word_data``, -53.4 ps at SS, -44.4 ps at
+FF), and the reset tree into the west far tile at FF (-13.2 ps).
+
+6 Bad inputs
 ============
 
 Each check was run on bad inputs made in the build folder, and each failed
@@ -259,13 +307,13 @@ placed top ended with ``UTILIZATION ERROR: no database
 build/dbc_top/results/3_place.odb``, and a copy of the tile read while the flow
 rewrote it stopped ``slvt-share-bad`` with an OpenDB read error.
 
-6 Not checked
+7 Not checked
 =============
 
-Flat timing has not been run on the sign-off command's outputs, because only
-the propagation partition had one, and no set had every level routed and
-extracted. The figures of section 4 therefore rest on estimated wires in at
-least one level and on databases of different stages. The tile was being
+The figures of section 4 rest on estimated wires in at least one level and
+on databases of different stages; section 5 replaces them. The bad-input runs
+of section 6 used the inputs of set P and were not repeated on the sign-off
+outputs. The tile was being
 rebuilt, so its SLVT share was measured only on its placed database. The SRAM
 paths in every figure rest on the typical-only SRAM Liberty with its derate,
 so they are estimates.

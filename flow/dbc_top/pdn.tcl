@@ -9,13 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell grid
-# The M7 straps are the top's supply pins and cross every partition.
+# The M7 straps are the top's supply pins and cross every partition. Each
+# net's straps stand 5.4 um apart, one over every pair of the partitions'
+# M6 straps: at 10.8 um the drop at the top reached 2.30% against 2%, worst
+# inside the west far tile (sign-off run S6).
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
