@@ -244,3 +244,31 @@ gave the arrivals below.
    u_tile_east_far     1,474.1      1,474.1      0
    spread              217.0        15.6
    ==================  ===========  ===========  ======
+
+11 ECO of the tile (run P9E, not landed)
+========================================
+
+The tile's ECO ran on a copy of its routed database (P9), with the
+extraction in a session of its own as for the propagation partition. The
+repair fixed the tile's slew: ``repair_design`` resized 97 cells and added
+133 buffers on 346 nets, after which the resizer read setup at -347.3 ps
+(against -564.5 ps on the routed database), and ``repair_timing`` brought it
+to +1.2 ps in its own estimate with 699 cells resized (424 of them between
+threshold-voltage flavours). Hold went from -105.9 ps to -6.3 ps with 718
+buffers. The ECO then routed 2,272 changed nets and 7,334 nets of
+neighbouring cells again. The router stopped on a pin without access point
+(DRT-1231) in its third pass, the retry routed from its first pass again,
+and after its eighth pass 1,430 violations were left (205 shorts, 331
+metal spacing, 456 end-of-line keep-out, 153 cut spacing), against 35 on
+P9. The run's last lines then stopped on an edit of ``eco.tcl`` made while
+it ran, after the database had been written; the database was not used.
+A second try that rerouted only the changed nets (a scratch copy of the
+script without the neighbour step) read 15,914 violations after the
+router's first pass and 6,040 after its second, then stopped on a pin
+without access point in the slice lanes as well; it was ended during the
+retry, since it was doing no better than the first try.
+
+The tile therefore keeps P9 (35 router markers, setup -564.5 ps at SS) in
+this pass. Its slice channels, where the lane write data enter the slice
+SRAMs, have too little routing room for an ECO of this size; the repair
+shows that slew and setup close once the wires have room.
