@@ -272,3 +272,38 @@ The tile therefore keeps P9 (35 router markers, setup -564.5 ps at SS) in
 this pass. Its slice channels, where the lane write data enter the slice
 SRAMs, have too little routing room for an ECO of this size; the repair
 shows that slew and setup close once the wires have room.
+
+12 Top sign-off S6 and the second top layout (runs T3, T4)
+==========================================================
+
+Run T3 is the top routed on the tile's P9 views (written before its ECO)
+and the propagation partition's P10E views, to GDS with 0 router
+violations. Its full sign-off S6 (``runs/signoff/dbc_top.txt``) failed on
+structure and crossings, which were entries missing from the sign-off
+configuration (constant label bits and ``hresp``, ignored AHB address and
+size bits, the apply acknowledge gated by the core port enable), on IR
+drop (2.30% on VDD, 2.25% on VSS, against 2%, worst inside the west far
+tile) and on levels (the partitions' own runs fail). Setup missed by
+199.6 ps at SS on 12 endpoints, all ``scan_in`` ports to the far tiles'
+scan inputs: the partitions' scan inputs keep their setup checks in the
+functional mode, where the ports have half the period, and every scan pin
+stood at the east end of the pin span, so ``scan_in[5]`` crossed the die
+to the west far tile through six repeaters (456 ps).
+
+Two causes were mended in the top's floorplan, and the top was laid out
+again from its floorplan (run T4, 4 threads, about 110 minutes to GDS):
+
+* ``flow/dbc_top/pins.tcl`` places the sixteen scan pins of each
+  partition's eight chains on the south edge under that partition (the
+  middle two fifths of its width); the top's own four chains stay with the
+  test ports.
+* ``flow/dbc_top/pdn.tcl`` puts each net's M7 straps 5.4 um apart in place
+  of 10.8 um, one over every pair of the partitions' M6 straps, so each M6
+  strap is fed twice as often.
+
+T4's trunk balance step put the partitions' and the top's register
+arrivals within 15.9 ps of each other at SS (placement estimates), global
+routing ended with 0 overflow (5.7% of the routing resource used), and the
+router went from 6,218 violations after its first pass to 0 after its
+fifth. The ECO's reading of T4 with the functional constraints was setup
+-33.7 ps at SS (against -200.1 ps on T3) and hold -35.7 ps at FF.

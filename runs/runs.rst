@@ -34,6 +34,9 @@ has been routed yet, so there is no DRC count.
    P9     dbc_tile          2      6_final     -564.5    -141,450   -105.9     2 (allowed)  35      0.52    33,135 (229.0 x 144.7)
    P10    dbc_propagation   2      6_final     -48.8     -93.1      +2.4       0         0           0.46    14,930 (86.4 x 172.8)
    P10E   dbc_propagation   2      ECO         -115.3    -758.2     see S4     0         0           0.46    14,930 (86.4 x 172.8)
+   T3     dbc_top           2      6_final     -199.6    -727.6     -21.6      0         0           0.65    246,316 (1,086.0 x 226.8)
+   P9E    dbc_tile          2      ECO stop    +1.2 *    n/a        -6.3 *     2 (allowed)  1,430   0.52    33,135 (229.0 x 144.7)
+   T4     dbc_top           2      6_final     -33.7     see S7     -35.7      0         0           0.65    246,316 (1,086.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -66,7 +69,14 @@ again from their floorplans after flow-script changes removed their routed
 stages; P9's router stops after eight passes. Their figures are the flow's
 final report (SS, extracted) and, for hold, the ECO's reading of the routed
 database at FF. P10E is P10 after the ECO on extracted parasitics.
-``layout.rst`` records P5 to P10E, and ``signoff/`` the sign-off runs.
+T3 is the top routed on the tile's P9 and the propagation partition's P10E
+views; its figures are the sign-off run S6 (setup at SS, hold at FF). P9E
+is the tile's ECO on a copy of P9, whose router left 1,430 violations; its
+setup and hold (marked *) are the resizer's own estimates before routing,
+and the run did not land. T4 is the top laid out again with each
+partition's scan pins under it and denser M7 straps; its setup and hold are
+the ECO's reading of the routed database with the functional constraints.
+``layout.rst`` records P5 to T4, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.
