@@ -307,3 +307,26 @@ routing ended with 0 overflow (5.7% of the routing resource used), and the
 router went from 6,218 violations after its first pass to 0 after its
 fifth. The ECO's reading of T4 with the functional constraints was setup
 -33.7 ps at SS (against -200.1 ps on T3) and hold -35.7 ps at FF.
+
+The full sign-off S7 on T4 (``runs/signoff/dbc_top.txt``; S6 is kept as
+``dbc_top_S6.txt``) passed 24 checks, among them structure, crossings,
+DRC, LVS and IR (1.01% on VSS and 0.77% on VDD against 2%, from 2.30% and
+2.25%). It failed only on the IR row of S6, which was still in the pending
+list when it started; the row was then removed. Open: setup -33.7 ps at SS
+on 37 endpoints (worst ``m_axis_tready`` to the label output's read
+pointer), hold -35.7 ps at FF on 97 (worst ``scan_in[1]`` into the west far
+tile), 114 slew pins at SS (worst 1.09 ns), ``scan_out[40]`` to ``[43]``
+without port buffers, clock slew 79.7 ps at TT on two broadcast registers,
+core-clock port skew 52.6 ps against 50 ps on 5 of 209 port registers, and
+levels, which follows the partitions.
+
+The ECO on a copy of T4 (run T4E; 21 buffers and 4 resizes for slew, 125
+hold buffers, the four scan_out ports buffered, 308 changed and 634
+neighbouring nets routed again, 0 router violations after the fourth pass)
+was judged by the layout and timing checks alone (partial run S8,
+``runs/signoff/dbc_top_T4E_partial.txt``), read from a clone of the
+repository whose build folder held T4E: setup -1.1 ps at SS on 2
+endpoints, hold -36.8 ps at FF on 10, port buffers pass, IR passes; slew
+grew to 128 pins at SS (worst 0.609 ns) and port skew stayed at 51.9 ps.
+T4E has no full sign-off run, DRC and LVS included, and the build folder
+holds T4, which S7 judged.

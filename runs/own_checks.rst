@@ -273,6 +273,28 @@ at the boundaries are the broadcast nets from the top into the tiles
 (``u_broadcast/bcast_data`` to ``word_data``, -53.4 ps at SS, -44.4 ps at
 FF), and the reset tree into the west far tile at FF (-13.2 ps).
 
+The check ran again once the top had been laid out again (run T4) and
+signed off (S7), on copies of the same partition outputs and of S7's top
+outputs; its lines are in ``runs/flat_timing_s7.txt``. Every instance was
+again annotated completely.
+
+.. table:: Flat timing on the sign-off outputs with the top of S7 (WNS in ps)
+
+   =====  ========  =======  =======  =====================  =====================
+   Mode   Setup SS  Hold SS  Hold FF  Worst boundary setup   Worst boundary hold
+   =====  ========  =======  =======  =====================  =====================
+   func   -562.2    -79.5    -109.3   -514.4 (east far)      -57.5 SS, -55.8 FF
+                                                             (west near)
+   shift  +47.2     -57.5    -90.1
+   bist   -562.2    -79.5    -109.3   -514.4 (east far)      -57.5 SS, -55.8 FF
+   =====  ========  =======  =======  =====================  =====================
+
+With each partition's scan pins under it, the scan inputs no longer lead
+the boundary misses (``scan_in[20]`` into the east near tile -61.4 ps,
+``scan_in[14]`` into the west near tile -41.9 ps); the frontier bits to the
+far tiles (-514.4 ps east, -380.0 ps west) and the broadcast hold into the
+tiles remain.
+
 6 Bad inputs
 ============
 

@@ -34,9 +34,10 @@ has been routed yet, so there is no DRC count.
    P9     dbc_tile          2      6_final     -564.5    -141,450   -105.9     2 (allowed)  35      0.52    33,135 (229.0 x 144.7)
    P10    dbc_propagation   2      6_final     -48.8     -93.1      +2.4       0         0           0.46    14,930 (86.4 x 172.8)
    P10E   dbc_propagation   2      ECO         -115.3    -758.2     see S4     0         0           0.46    14,930 (86.4 x 172.8)
-   T3     dbc_top           2      6_final     -199.6    -727.6     -21.6      0         0           0.65    246,316 (1,086.0 x 226.8)
+   T3     dbc_top           2      6_final     -199.6    -727.6     -21.6      0         0           n/a     246,316 (1,086.0 x 226.8)
    P9E    dbc_tile          2      ECO stop    +1.2 *    n/a        -6.3 *     2 (allowed)  1,430   0.52    33,135 (229.0 x 144.7)
-   T4     dbc_top           2      6_final     -33.7     see S7     -35.7      0         0           0.65    246,316 (1,086.0 x 226.8)
+   T4     dbc_top           2      6_final     -33.7     -663.2     -35.7      0         0           0.65    246,316 (1,086.0 x 226.8)
+   T4E    dbc_top           2      ECO         -1.1      -2.2       -36.8      0         0           0.65    246,316 (1,086.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -75,7 +76,8 @@ is the tile's ECO on a copy of P9, whose router left 1,430 violations; its
 setup and hold (marked *) are the resizer's own estimates before routing,
 and the run did not land. T4 is the top laid out again with each
 partition's scan pins under it and denser M7 straps; its setup and hold are
-the ECO's reading of the routed database with the functional constraints.
+the sign-off run S7, and T4E's those of the partial run S8; their
+utilization is the flow's final report (design area 160,617 um2, 65%).
 ``layout.rst`` records P5 to T4, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only

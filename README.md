@@ -16,49 +16,59 @@ and full scan.
 the middle of the north edge, the vector columns between the west and east
 chain pins.*
 
-The design is **not signed off**. In the second pass the ECO was rebuilt to
-repair on extracted parasitics, the top's core-clock trunk was balanced to
-the partitions' insertion delay, and the propagation partition (run P10)
-and the tile (run P9) were laid out again from their floorplans. Full
-sign-off runs: propagation partition S4 on P10 after its ECO (SIGNOFF FAIL
-on scan-enable slew; setup -115.3 ps and mutants open; 24 checks pass) and
-tile S5 on P9 before its ECO (SIGNOFF FAIL on structure, IR and two LVS
-shorts from router markers; slack -564.5 ps, slew, routing and clock slew
-open; 20 checks pass), both in `runs/signoff/`. The tile's ECO stopped on a
-pin without access point and has not landed. The top was routed to GDS
-with 0 router violations on the tile's P9 views (flow report: setup -1,038
-ps with the flow's own constraints, which leave scan_en free); its sign-off
-has not been run on this database. The RTL is frozen (Donnerpass-DBC
-specification, section 13.1). The tables below still carry first-pass
-figures where no second-pass run replaced them.
+The design is **not signed off**. Every level has a routed database and a
+GDS and a full `signoff run` (records in `runs/signoff/`, misses in
+`signoff/pending`):
+
+- propagation partition, S4 on run P10E: SIGNOFF FAIL on scan-enable slew
+  (10 pins at 0.350 ns); setup -115.3 ps on 16 endpoints and mutants (25 of
+  30) open; 24 checks pass.
+- tile, S5 on run P9 (its ECO did not land): SIGNOFF FAIL on IR (1.11% and
+  1.26% against 1%) and two LVS shorts from router markers; setup -564.5 ps,
+  1,046 slew pins, 35 router markers and clock slew open; 20 checks pass.
+  Its two unread inputs were listed with their reasons after S5.
+- top, S6 on run T3, then S7 on run T4 (the top laid out again with each
+  partition's scan pins under it and M7 straps twice as dense): SIGNOFF
+  FAIL with 24 checks passing; IR now passes (1.01% against 2%, 2.30% in
+  S6), and its one failure is the IR row of S6 left in the pending list
+  while it ran. Setup -33.7 ps, hold -35.7 ps at FF, 114 slew pins, clock
+  slew on two pins and port skew 52.6 ps are open, and levels follows the
+  partitions. A partial run S8 on T4 after its ECO (T4E) gave setup -1.1 ps
+  on 2 endpoints and hold -36.8 ps at FF on 10.
+
+Flat timing across the three levels, on the sign-off outputs, fails:
+setup -562.2 ps at SS, mostly inside the tiles, and -514.4 ps on the
+frontier bits from the propagation partition to the far tiles. The RTL is
+frozen (Donnerpass-DBC specification, section 13.1).
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst` and `runs/layout.rst`. S1 is
-`signoff run signoff/dbc_propagation.toml --record`; S2 (top) and S3 (tile)
-are runs of the layout and timing checks alone (`runs/signoff/`).
+Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
+`runs/own_checks.rst` and `runs/signoff/`. S4 (propagation), S5 (tile), S6
+and S7 (top) are full `signoff run ... --record` runs; S8 is a run of the
+layout and timing checks alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | propagation -132.1 ps on 22 endpoints (sign-off); tile -580.0 ps on 813 endpoints before its ECO; top +15.7 ps routed, -49.3 ps on 2 endpoints after its ECO (partial sign-off on the partitions' views) | S1, S3, T2, S2 |
-| Hold at FF | no violation | propagation +4.9 ps (sign-off); tile -105.9 ps before its ECO; top -63.7 ps routed, -48.5 ps on 17 endpoints after its ECO (partial sign-off) | S1, S3, T2, S2 |
-| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload` |
+| Core clock, setup at SS | 1.0 GHz | propagation -115.3 ps on 16 endpoints; tile -564.5 ps on 813; top -33.7 ps on 37 (S7), -1.1 ps on 2 after its ECO (S8) | S4, S5, S7, S8 |
+| Hold | no violation | propagation passes; tile -105.9 ps at FF; top -35.7 ps at FF on 97 (S7), -36.8 ps on 10 after its ECO (S8), worst from scan_in[1] into the west far tile | S4, S5, S7, S8 |
+| Flat timing | setup and hold met across levels | setup -562.2 ps at SS, hold -109.3 ps at FF (func); shift setup +47.2 ps, hold -90.1 ps | `runs/own_checks.rst`, `runs/flat_timing_s7.txt` |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S7 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
-| Bench time | all runs within 40 s | 13 to 14 s of CPU side by side (`runs/mutants.rst`) | bench |
 | Coverage | 90% of lines and branches | tile 99.5/99.2%, propagation 99.4/99.3%, top 99.3/98.0% | `runs/mutants.rst` |
-| Mutants | 26 of 30 and 14 of 20 | tile 26/30, 18/20; propagation 23/30 (open); top 26/30, 16/20 | `runs/mutants.rst` |
-| Scan chains | at most 1,200 flops | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 (core) and 302 (fabric) | stitch logs, `runs/scan.rst` |
-| Static IR drop | 1% in a partition | propagation passes (sign-off ir) | S1 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes both with 4 router markers left; the top passes the router's check, with no GDS for DRC and LVS | S1, S3, S2 |
-| SLVT share | at most 32% of cells | propagation 12.4%, top 17.0% (final databases, taps and fill left out) | `runs/own_checks.rst` |
-| Outlines | tiles 1.3:1 at 54%, propagation 1:2 at 46% | tile 1.58:1 at 52% (miss, listed in `signoff/pending`), propagation 0.45 | `runs/own_checks.rst` |
-| Flat timing | setup and hold met across levels | not run on the sign-off outputs; on the routed top and propagation with the tile after its tree: setup -528.1 ps, hold -116.9 ps | `runs/own_checks.rst` |
-| Placed cells | about 118,000 | not recounted in this pass; 230,280 at the trial placement | `runs/sizing.rst` |
+| Mutants | 26 of 30 and 14 of 20 | tile 27/30, propagation 25/30 (open), top passes | `runs/mutants.rst`, S4, S5, S7 |
+| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on every level's final database | `runs/scan.rst` |
+| Static IR drop | 1% in a partition, 2% at the top | propagation passes; tile 1.11% VDD, 1.26% VSS (miss); top passes in S7 (2.30% in S6) | S4, S5, S6, S7 |
+| DRC and LVS | no error beyond a stock block's | propagation and top pass both; tile passes DRC, LVS fails on 2 shorts | S4, S5, S7 |
+| SLVT share | at most 32% of cells | tile 14.5%, propagation 12.4%, top 17.1%, engine 14.3% | `runs/own_checks_final.txt` |
+| Outlines | tiles 1.3:1 at 54%, propagation 1:2 at 46% | tile 1.58:1 at 52% (miss), propagation 0.50 at 45.3% | `runs/own_checks_final.txt` |
+| Placed cells | about 118,000 | 232,149 cells with a function in all instances (final databases) | `runs/own_checks_final.txt` |
 
-Core areas: tile 229.0 x 144.7 um (33,135 um2, run P7), propagation 86.4 x 172.8 um
-(14,930 um2, die 16,068 um2), top core 1,086.0 x 226.8 um (die 1,090.4 x
-231.1 um).
+Core and die areas: tile core 229.0 x 144.7 um (33,135 um2; abstract
+233.3 x 149.0 um), propagation core 86.4 x 172.8 um (14,930 um2; abstract
+90.7 x 177.1 um), top core 1,086.0 x 226.8 um (246,316 um2), die 1,090.4 x
+231.1 um (252,006 um2).
 
 ## Required tools
 
@@ -86,31 +96,40 @@ Flow stages are redone when the content of their inputs changes
 
 ## What is closed and open
 
-Closed in this pass:
-- Scan chains stitched by placement in each partition and clock domain, with
-  their description, shift simulation and four-state reset simulation as
-  project scripts.
-- Clock trees with gated branches balanced to the free registers, and
-  partition views that carry their insertion delay for the top's tree.
-- Routing and GDS of the propagation partition, and its full sign-off.
-- Coverage in CI; mutants of the tile and the top pass.
+Closed:
+- Scan chains stitched by placement in each partition and clock domain; the
+  project's chain trace and shift simulation pass on the final databases of
+  all three levels, with the generated chain description.
+- Four-state reset simulation, SLVT share, utilization and channel checks,
+  and flat timing as project scripts, each seen failing on a bad input.
+- Clock trees: gated branches balanced to the free registers in each
+  partition; at the top a trunk balance step that put the partitions' and
+  the top's register arrivals within 15.9 ps at SS on run T4.
+- Routing and GDS of every level; `signoff run` in full on every level.
+- Coverage in CI; RTL freeze declared (specification, section 13.1).
 
-Open:
-- The propagation partition misses setup by 132.1 ps on 22 endpoints after
-  its ECO, and its mutants stay at 23 of 30 (`signoff/pending`).
-- The tile's outline (1.58:1 at 52%) misses the specification's 1.3:1 at
-  54%. It was widened to relieve the slice channels once the row memory
-  joined the slice row; a floorplan at the specified outline that routes is
-  still to be found.
-- The tile's ECO has not run (setup -580 ps, 1,047 slew misses, 4 router
-  markers). The tile and the top have no full sign-off run, and the top has
-  no GDS yet.
-- The top's tree does not balance the partitions' insertion delay: their
-  registers are clocked 138 to 246 ps after the top's (`runs/layout.rst`).
-- Flat timing and the top's scan shift have not run on routed databases.
-- The `make signoff` wall time has not been measured.
-- RTL freeze is not declared: the flat timing and the tile's and top's
-  sign-off may still call for RTL changes.
+Open (each with its figure in `signoff/pending`):
+- Tile: setup -564.5 ps and 1,046 slew pins in the slice lanes and
+  collars, 35 router markers (2 LVS shorts), IR 1.26%, clock slew on two
+  pins, and an outline of 1.58:1 at 52% against 1.3:1 at 54%. Its ECO
+  repairs slew and setup in the resizer's estimate, but the slice channels
+  leave no room to route the repair (1,430 violations, run P9E). The tile
+  needs a floorplan with wider slice channels at the specified outline.
+- Propagation partition: setup -115.3 ps on 16 endpoints after its ECO,
+  scan-enable slew on 10 pins, mutants 25 of 30 against 85%.
+- Top: setup and hold on scan_in ports into partition scan inputs, slew on
+  the top's repeaters, clock slew on two broadcast registers and core-clock
+  port skew 51.9 to 52.6 ps against 50 ps (S7, S8). Its ECO (T4E) was only
+  signed off in part.
+- Flat timing: the frontier bits from the propagation partition to the far
+  tiles miss by 514 ps (S7 outputs), which the partitions' Liberty views do not show at
+  the top.
+- `make signoff` was not run end to end. From this pass's stage logs it
+  would take about seven and a half hours on this machine: about 130
+  minutes for the partitions side by side with their ECOs, 110 for the top
+  with its ECO, 25 for the flow reports, 106 for the three sign-off runs
+  (14, 27 and 65 minutes) and about 75 for the project's own checks. This
+  is an estimate, not a measurement.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
