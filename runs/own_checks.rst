@@ -289,11 +289,11 @@ again annotated completely.
    bist   -562.2    -79.5    -109.3   -514.4 (east far)      -57.5 SS, -55.8 FF
    =====  ========  =======  =======  =====================  =====================
 
-With each partition's scan pins under it, the scan inputs no longer lead
-the boundary misses (``scan_in[20]`` into the east near tile -61.4 ps,
-``scan_in[14]`` into the west near tile -41.9 ps); the frontier bits to the
-far tiles (-514.4 ps east, -380.0 ps west) and the broadcast hold into the
-tiles remain.
+With each partition's scan pins under it, the worst scan-input path into
+the west near tile went from -205.9 ps to -41.9 ps (``scan_in[14]``), and
+the one into the east near tile from -39.2 ps to -61.4 ps (``scan_in[20]``);
+the frontier bits to the far tiles (-514.4 ps east, -380.0 ps west) and the
+broadcast hold into the tiles remain.
 
 6 Bad inputs
 ============
