@@ -16,6 +16,11 @@ and full scan.
 the middle of the north edge, the vector columns between the west and east
 chain pins.*
 
+<img src="runs/dbc_top_route.png" alt="dbc_top routed" width="800">
+
+*The top routed (run T4): the partition row above the south strip, with
+each partition's scan pins on the south edge under it.*
+
 The design is **not signed off**. Every level has a routed database and a
 GDS and a full `signoff run` (records in `runs/signoff/`, misses in
 `signoff/pending`):
@@ -24,9 +29,10 @@ GDS and a full `signoff run` (records in `runs/signoff/`, misses in
   (10 pins at 0.350 ns); setup -115.3 ps on 16 endpoints and mutants (25 of
   30) open; 24 checks pass.
 - tile, S5 on run P9 (its ECO did not land): SIGNOFF FAIL on IR (1.11% and
-  1.26% against 1%) and two LVS shorts from router markers; setup -564.5 ps,
-  1,046 slew pins, 35 router markers and clock slew open; 20 checks pass.
-  Its two unread inputs were listed with their reasons after S5.
+  1.26% against 1%), two LVS shorts from router markers and structure (two
+  unread inputs, listed with their reasons after S5 and passing in an
+  --only run); setup -564.5 ps, 1,046 slew pins, 35 router markers and
+  clock slew open; 20 checks pass.
 - top, S6 on run T3, then S7 on run T4 (the top laid out again with each
   partition's scan pins under it and M7 straps twice as dense): SIGNOFF
   FAIL with 24 checks passing; IR now passes (1.01% against 2%, 2.30% in
