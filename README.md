@@ -95,7 +95,7 @@ and Python 3 with NumPy.
 | `make clock-report` | clock arrival at the top's partition pins plus their insertion delay |
 | `make checks-sim`, `make flat-timing`, `make slvt-share`, `make utilization` | the project's own checks (scan chains and shift, reset simulation, flat timing, targets), each with a `-bad` target |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks, with its wall time |
-| `make ci` | what `.ci/run` runs (22 minutes on a clean clone in this pass) |
+| `make ci` | what `.ci/run` runs (exit 0 in 23 minutes on a clean clone with an empty HOME, in this pass) |
 
 Flow stages are redone when the content of their inputs changes
 (`scripts/stage_stamp.py`), not their dates.
