@@ -25,6 +25,11 @@ set core_area [expr {$placed_area / $::env(DBC_UTILIZATION)}]
 set core_height [expr {sqrt($core_area / $::env(DBC_ASPECT))}]
 set core_width [expr {$core_area / $core_height}]
 
+# A partition whose die area is a goal of its own gives its core size
+if {[info exists ::env(DBC_CORE_SIZE)] && $::env(DBC_CORE_SIZE) ne ""} {
+  lassign $::env(DBC_CORE_SIZE) core_width core_height
+}
+
 # Widths step by 0.432 um (sites and M5 tracks), heights by 2.16 um (rows
 # and M4 tracks), so that macros and pins snap alike in every partition.
 set x_step 0.432

@@ -41,7 +41,6 @@ export POST_FLOORPLAN_TCL     = $(DBC_FLOW)/common/scan_replace.tcl
 export MACRO_ROWS_HALO_X      = 1.0
 export MACRO_ROWS_HALO_Y      = 1.0
 export TNS_END_PERCENT        = 100
-export SKIP_LAST_GASP         = 1
 
 # ============================================================================
 # Placement

@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # HB1xp67 to HB4xp67. These are freed for the repair after the tree, where
 # one delay cell does the work of several buffers on the scan paths.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design_helper
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

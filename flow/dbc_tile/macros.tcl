@@ -50,33 +50,38 @@ set memory_height [expr {double([[$row_memory getMaster] getHeight]) / $dbu}]
 # pairs are a narrow gap apart, and the row stands a little clear of the side
 # edges so that the edge pins beside it can reach M5. Both gaps are narrower
 # than the row halo, so that no row segment is left in them.
-# The row memory stands in the same row between the second and third pairs,
-# with its pins facing a channel of its own. On the south edge it blocked M1
-# to M4 in the chain corridor, and global routing overflowed beside it.
 # The channels carry no density blockage, because the detailed placer treats
 # a partial blockage as a full one and then has no room for the collars.
 set edge_gap 0.864
 set pair_gap 1.728
-set memory_channel 6.912
 
 # The 259 frontier and status pins lie on the west edge beside the row and
 # turn to M3 and M5 there. With the row 0.9 um off that edge, global routing
 # overflowed by 100 along it, so the west gap is wider.
 set west_gap 8.64
-set channel [expr {($core_right - $core_left - 8 * $macro_width - $memory_width - $memory_channel \
-  - 4 * $pair_gap - $edge_gap - $west_gap) / 4}]
+
+# Row memory
+# In the slice row it takes a fifth of the channel width. Below the row it
+# stands beside the lanes that read it (south) or against the row, inside the
+# height whose M6 the band already takes (under).
+set memory_place $::env(DBC_ROW_MEMORY)
+set memory_channel 6.912
+set row_width [expr {8 * $macro_width + 4 * $pair_gap + $edge_gap + $west_gap}]
+if {$memory_place eq "row"} {
+  set row_width [expr {$row_width + $memory_width + $memory_channel + $pair_gap}]
+}
+set channel [expr {($core_right - $core_left - $row_width) / 4}]
 set channel [expr {floor($channel / 0.432) * 0.432}]
 if {$channel < 6.0} {
   utl::error FLW 932 [format "Pin channels of %.2f um are too narrow for the collars." $channel]
 }
+utl::info FLW 936 [format "Slice pin channels %.3f um, row memory %s." $channel $memory_place]
 set row_bottom [expr {$core_top - $macro_height}]
 set row_bottom [expr {floor($row_bottom / 0.048 + 1e-6) * 0.048}]
 lassign $::env(DBC_CHAIN_SPAN) chain_low chain_high
 if {$row_bottom - $::env(MACRO_ROWS_HALO_Y) < $chain_high} {
   utl::error FLW 933 "The slice row reaches down into the chain pin span."
 }
-set memory_bottom [expr {$core_top - $memory_height}]
-set memory_bottom [expr {floor($memory_bottom / 0.048 + 1e-6) * 0.048}]
 
 set x [expr {$core_left + $west_gap}]
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -86,10 +91,29 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$x + $macro_width + $channel}]
   place_macro -macro_name [$second getName] -location [list $x $row_bottom] -orientation R0
   set x [expr {$x + $macro_width + $pair_gap}]
-  if {$pair == 1} {
+  if {$pair == 1 && $memory_place eq "row"} {
     set x [expr {$x + $memory_channel}]
+    set memory_bottom [expr {floor(($core_top - $memory_height) / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [$row_memory getName] -location [list $x $memory_bottom] -orientation R0
     set x [expr {$x + $memory_width + $pair_gap}]
+  }
+}
+
+# Below the row the memory stands in the middle of the width, pins west
+set memory_x [expr {round(($core_left + $core_right) / 2 / 0.432) * 0.432}]
+switch $memory_place {
+  row {}
+  south {
+    set memory_bottom $core_bottom
+    place_macro -macro_name [$row_memory getName] -location [list $memory_x $memory_bottom] -orientation R0
+  }
+  under {
+    set memory_bottom [expr {$row_bottom - 2 * $::env(MACRO_ROWS_HALO_Y) - $memory_height}]
+    set memory_bottom [expr {floor($memory_bottom / 2.16) * 2.16}]
+    place_macro -macro_name [$row_memory getName] -location [list $memory_x $memory_bottom] -orientation R0
+  }
+  default {
+    utl::error FLW 937 "Unknown row memory place $memory_place."
   }
 }
 
