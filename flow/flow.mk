@@ -94,9 +94,10 @@ final-$(1):
 eco-$(1): final-$(1) $(DBC_BUILD)/$(1)/logs/6_eco.log
 
 $(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb $(DBC_ROOT)/flow/common/eco.tcl \
-  $(DBC_ROOT)/flow/common/eco_extract.tcl
+  $(DBC_ROOT)/flow/common/eco_extract.tcl $(DBC_ROOT)/flow/common/eco_judge.tcl $(DBC_ROOT)/flow/common/eco_figures.tcl
 	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco_extract.tcl,6_eco_extract)
 	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco.tcl,6_eco)
+	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco_judge.tcl,6_eco_judge)
 	$$(call dbc_orfs,$(1)) do-6_report do-gds
 	touch $$@
 

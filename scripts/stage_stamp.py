@@ -30,7 +30,8 @@ LAYOUT_SETTINGS = {"layout.mk"}
 # Scripts that only report, check or write views change no layout. The ECO
 # is redone by its own make target after the final stage.
 REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl",
-                  "clock_report.tcl", "eco.tcl", "eco_extract.tcl"}
+                  "clock_report.tcl", "eco.tcl", "eco_extract.tcl", "eco_judge.tcl",
+                  "eco_figures.tcl"}
 
 
 def digest(paths, optional=()):

@@ -34,3 +34,8 @@ export POST_PDN_TCL           = $(DBC_FLOW)/common/route_band.tcl
 # ============================================================================
 
 export DBC_SCAN_CHAINS        = core_clk {0 1 2 3 4 5 6 7}
+
+# Scan-enable tree after stitching: loads per leaf and per branch buffer
+export DBC_SCAN_ENABLE_FANOUT = 32 8
+export DBC_SCAN_ENABLE_LEAF   = BUFx4_ASAP7_75t_L
+export DBC_SCAN_ENABLE_BRANCH = BUFx12_ASAP7_75t_L

@@ -20,6 +20,8 @@ export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) 
 export DBC_PLACE_GROWTH       = 1.17
 export DBC_UTILIZATION        = 0.46
 export DBC_ASPECT             = 0.5
+# 1:2 within the die area goal: 88.992 x 177.12 um, 15,762 um2
+export DBC_CORE_SIZE          = 84.672 172.8
 export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_propagation/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_propagation/macros.tcl
 

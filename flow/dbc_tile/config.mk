@@ -17,11 +17,11 @@ export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) 
 
 # Placed cell area over synthesized cell area, measured at the first
 # placement. The die is the specification's 1.3:1 within the die area goal
-# (208.8 x 159.84 um, 33,374 um2), whose utilization is about 54%.
+# (209.088 x 159.84 um, 33,420 um2), whose utilization is about 54%.
 export DBC_PLACE_GROWTH       = 1.18
 export DBC_UTILIZATION        = 0.54
 export DBC_ASPECT             = 1.3
-export DBC_CORE_SIZE          = 204.48 155.52
+export DBC_CORE_SIZE          = 204.768 155.52
 # The row memory stands below the slice row, so that the four pin channels
 # are 14 um wide at this outline.
 export DBC_ROW_MEMORY        ?= south

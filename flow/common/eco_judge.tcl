@@ -1,0 +1,39 @@
+# ============================================================================
+# eco_judge.tcl : keep the ECO only if extracted timing is no worse
+# ============================================================================
+
+# The ECO's repairs are judged on its own estimates, and twice (P6E, P10E)
+# the next extraction showed setup worse than before it. Here the ECO's
+# result and the routed database are both extracted and timed with the
+# sign-off's functional constraints, each in a session of its own, and the
+# routed database replaces the ECO's when any figure is worse.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DBC_FLOW)/common/eco_figures.tcl
+
+load_design 6_1_fill.odb 6_1_fill.sdc
+set eco [dbc_eco_figures 6_1_fill]
+set handle [open $::env(RESULTS_DIR)/5_route_figures.txt]
+set routed [read $handle]
+close $handle
+
+# Slack counts only while it misses
+set worse {}
+foreach figure {setup hold} {
+  set before [expr {min(0.0, [dict get $routed $figure])}]
+  set after [expr {min(0.0, [dict get $eco $figure])}]
+  if {$after < $before - 1.0} {
+    lappend worse $figure
+  }
+}
+foreach figure {slew cap} {
+  if {[dict get $eco $figure] > [dict get $routed $figure]} {
+    lappend worse $figure
+  }
+}
+if {[llength $worse]} {
+  utl::warn FLW 996 "ECO worse in [join $worse {, }]: the routed database is kept."
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  utl::info FLW 997 "ECO kept: no figure is worse than the routed database's."
+}
