@@ -38,7 +38,8 @@ The targets of the engine are listed below.
    Matrix time, full frame          262,144 / LANES core cycles (131,072 at
                                     LANES = 2)
    Far row to propagation register  at most 8 cycles without contention
-   Placed cells                     about 118,000
+   Placed cells                     about 118,000 planned, 232,149 measured
+                                    (section 5.1)
    SRAM macros                      41, each behind a BIST collar
    BIST run                         within 16,000 core cycles, at most 12
                                     macros active
@@ -274,38 +275,50 @@ weight 0 does not take part. With the reset values (unit weights, ``EPSILON``
 
 The design has three levels. The module, instance and file names are fixed,
 because the sign-off limits of each level use them. The levels are listed below
-with the cell counts planned before the first synthesis.
+with the cell counts planned before the first synthesis and those measured on
+the routed databases (cells with a logic function, without taps and fillers,
+counted by the SLVT share script on the tile of run P9, the propagation
+partition of run P10E and the top of run T4).
 
 .. table:: Levels
 
-   ===========  ===============  ================  =============  =============
-   Level        Module           Instance          Planned cells  Macros
-   ===========  ===============  ================  =============  =============
-   Top          dbc_top          (itself)          10,000         4 x 256x64
+   ===========  ===============  ================  =======  ========  =============
+   Level        Module           Instance          Planned  Measured  Macros
+   ===========  ===============  ================  =======  ========  =============
+   Top          dbc_top          (itself)          10,000   17,391    4 x 256x64
 
-   Tile 0       dbc_tile         u_tile_west_far   22,000         8 x 256x128,
-                                                                  1 x 256x64
+   Tile 0       dbc_tile         u_tile_west_far   22,000   40,946    8 x 256x128,
+                                                                      1 x 256x64
 
-   Tile 1       dbc_tile         u_tile_west_near  22,000         8 x 256x128,
-                                                                  1 x 256x64
+   Tile 1       dbc_tile         u_tile_west_near  22,000   40,946    8 x 256x128,
+                                                                      1 x 256x64
 
-   Tile 2       dbc_tile         u_tile_east_near  22,000         8 x 256x128,
-                                                                  1 x 256x64
+   Tile 2       dbc_tile         u_tile_east_near  22,000   40,946    8 x 256x128,
+                                                                      1 x 256x64
 
-   Tile 3       dbc_tile         u_tile_east_far   22,000         8 x 256x128,
-                                                                  1 x 256x64
+   Tile 3       dbc_tile         u_tile_east_far   22,000   40,946    8 x 256x128,
+                                                                      1 x 256x64
 
-   Propagation  dbc_propagation  u_propagation     20,000         1 x 256x64
+   Propagation  dbc_propagation  u_propagation     20,000   50,974    1 x 256x64
 
-   Total                                           118,000        41
-   ===========  ===============  ================  =============  =============
+   Total                                           118,000  232,149   41
+   ===========  ===============  ================  =======  ========  =============
+
+The measured engine is about twice the planned size at the smallest allowed
+``LANES``. The planned counts did not allow for the registers that the row
+chain and the propagation need at full frame size: each tile holds three
+1,027-bit chain registers and 1,024 read registers, and the propagation
+partition holds the 1,024-bit visited, member, core and frontier vectors, two
+1,024-bit chain input registers and the merge logic across all 1,024 points.
+These registers grow with the frame size of 1,024 detections and not with
+``LANES``, so the function cannot be made smaller without dropping frame size,
+and nothing is added to make up the planned count.
 
 Tile k owns detections and rows 256k to 256k+255, and column c of the matrix is
 detection c. The two west tiles form chain 0 and the two east tiles chain 1.
 The chain inputs of the far tiles are tied low in the top, and each near tile
 takes the row output of the far tile on its side. The planned cell counts are
-placed cells, which include scan flops, hold buffers and the clock tree. They
-are replaced by the measured counts after the first placement.
+placed cells, which include scan flops, hold buffers and the clock tree.
 
 The top instantiates each partition with its default parameters. Every signal
 that crosses a partition edge leaves a flop and enters a flop, so no path is
