@@ -330,3 +330,55 @@ endpoints, hold -36.8 ps at FF on 10, port buffers pass, IR passes; slew
 grew to 128 pins at SS (worst 0.609 ns) and port skew stayed at 51.9 ps.
 T4E has no full sign-off run, DRC and LVS included, and the build folder
 holds T4, which S7 judged.
+
+13 Tile outline at 1.3:1 (runs A to F)
+======================================
+
+The locked limits now hold the tile's die area to 33,500 um2. At 1.3:1 the
+core is 204.768 x 155.52 um (die 209.088 x 159.84 um, 33,420 um2). The slice
+row takes 84 um of that height at the north edge, the chain pins 2.16 to
+58.32 um at the south end of both side edges, and the reserved M6 band 62.64
+to 124.20 um, so the band covers the lower 50 um of the slice row.
+
+13.1 Cause of the 1.7 ns slews
+------------------------------
+
+The worst slew pin of S5, ``u_slices/g_slice[4].u_collar/_0786_/A2``, is on
+``u_slices/net7345``, one of the write-bus nets that the placement repair
+split. Its driver, a BUFx3 at (83.4, 122.6) um, feeds two collar multiplexers
+at x 151.3 and 199.7 um, at the height of the write-data pins inside the
+slice row. Placement timed a straight wire. At that height the macros block
+M1 to M4 and the band takes M6, so the router had to leave the row to cross
+it, and the extracted net holds 84.7 fF against 4.4 fF on its sibling
+``net7344`` that stays in one channel (P9's SPEF). The repairs after the
+tree and after global routing, which see such detours in the global route,
+were skipped (``SKIP_INCREMENTAL_REPAIR`` and the project's own global
+route without repair), so the first timer to see the wire was the ECO's.
+From these runs on, slew and capacitance are repaired after the tree and
+again on global-route parasitics, with last-gasp setup repair restored.
+
+13.2 Row memory out of the row (runs A, B, C)
+---------------------------------------------
+
+Taking the row memory out of the slice row leaves four pin channels of
+13.4 um. Three places below the row were tried, all with the flow's own
+global route and its repair, judged at the congestion reports of its
+iterations:
+
+.. table:: Row memory below the slice row
+
+   ===  ==================================  ================  =================================
+   Run  Row memory                          Band (um)         Congested gcells at iteration
+                                                              5, 10, 15
+   ===  ==================================  ================  =================================
+   A    south edge, middle of the width     62.64 to 124.20   1,805, 2,111, 2,004
+   B    against the row, middle             62.64 to 124.20   2,229, 2,126, 2,035
+   C    against the row, middle             51.84 to 113.40   2,106, 2,467, 1,917
+   ===  ==================================  ================  =================================
+
+Over 97% of the congestion is horizontal and lies within x 100 to 120 um,
+the memory's footprint, over the full height of the chain corridor. The
+1,027 chain nets cross the whole tile width, and where the memory blocks M2
+and M4 they have only M6 over it, which cannot hold them. None of the three
+converged, and each was stopped in the extra iterations. The row memory
+therefore stays in the slice row.

@@ -66,6 +66,26 @@ def read_lef(path, level):
 
 
 # ============================================================================
+# GDS labels
+# ============================================================================
+
+
+def read_labels(path, level):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(path))
+    cell = layout.cell(level)
+    if cell is None:
+        raise AbstractError(f"{path}: no cell {level}")
+    labels = {}
+    for layer in layout.layer_indexes():
+        for shape in cell.shapes(layer).each(db.Shapes.STexts):
+            labels[shape.text_string] = labels.get(shape.text_string, 0) + 1
+    return labels
+
+
+# ============================================================================
 # Liberty
 # ============================================================================
 
@@ -156,6 +176,7 @@ def check_level(level, results, output, lines):
     faults = []
     lef_path = need(results / f"{level}.lef")
     netlist_path = need(results / "6_final.v")
+    gds_path = need(results / "6_final.gds")
     lib_paths = {corner: need(results / f"{level}_{name}.lib") for corner, name in VIEWS}
     size, lef_pins = read_lef(lef_path, level)
     modules = read_verilog(netlist_path)
@@ -178,6 +199,13 @@ def check_level(level, results, output, lines):
             faults.append(f"{level}: LEF pin {name} has no shape")
     if not supply:
         faults.append(f"{level}: LEF has no supply pins")
+
+    # LEF against the GDS labels
+    labels = read_labels(gds_path, level)
+    for name in sorted(set(lef_pins) - set(labels)):
+        faults.append(f"{level}: LEF pin {name} has no label in {gds_path.name}")
+    for name in sorted(set(labels) - set(lef_pins)):
+        faults.append(f"{level}: GDS label {name} is not a LEF pin")
 
     # Liberty views
     views = {}
@@ -214,6 +242,7 @@ def check_level(level, results, output, lines):
         f"  signal pins    {len(signal)} in the LEF, {len(ports)} ports in {netlist_path.name} "
         f"({', '.join(f'{count} {direction.lower()}' for direction, count in sorted(counts.items()))})",
         f"  supply pins    {' '.join(supply) or 'none'}",
+        f"  GDS labels     {len(labels)} names in the {level} cell of {gds_path.name}",
         f"  {'view':4s}  {'file':28s}  {'voltage':>7s}  {'temp':>5s}  clock tree path arcs on {CLOCK_PIN} (rise/fall, ps)",
     ]
     for corner, path in lib_paths.items():

@@ -179,14 +179,19 @@ def start_session(graph, start_flop):
     return sessions[0]
 
 
+# The flop drives its QN pin, so the register value reaches the net through
+# an odd number of inverters.
 def buffer_source(graph, net):
     sources, cells = graph.fanin(net)
-    if len(sources) != 1 or any(graph.master(cell).split("_")[0][:3] not in ("BUF", "HB4", "INV")
-                                for cell in cells):
+    masters = [graph.master(cell) for cell in cells]
+    inverters = sum(1 for master in masters if master.startswith(("INV", "CKINV")))
+    if len(sources) != 1 or any(not master.startswith(("BUF", "HB", "INV", "CKINV")) for master in masters):
         raise MapError(f"net {net} is not driven through buffers from one flop")
     kind, name, _ = next(iter(sources))
     if kind != "cell":
         raise MapError(f"net {net} is driven from port {name}")
+    if inverters % 2 == 0:
+        raise MapError(f"net {net} carries the complement of {name}")
     return name
 
 

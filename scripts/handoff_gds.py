@@ -119,7 +119,7 @@ def check(args):
         if placed != wanted:
             faults.append(f"{name} placed {placed} times through the hierarchy, expected {wanted}")
 
-    lines += ["", f"Cells in the layout: {layout.cells()}", ""]
+    lines += ["", f"Cells in the layout: {sum(1 for _ in layout.each_cell())}", ""]
     lines += [f"FAULT {fault}" for fault in faults]
     if unmerged:
         lines.append(f"FAULT the GDS does not merge the partitions: {', '.join(unmerged)} hold no layout")
@@ -150,13 +150,13 @@ def check(args):
 
 
 # A partition cell that the top's GDS holds only as an empty abstract is
-# filled from the partition's own GDS. Cells that are already present, the
-# standard cells among them, are kept as they are, so that no shape is
-# doubled.
+# filled from the partition's own GDS. Cells of the same name are replaced,
+# not added to, so that the standard cells, which both files hold, get no
+# shape twice.
 def merge(args):
     layout = read_layout(args.gds)
     options = db.LoadLayoutOptions()
-    options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for entry in args.partition_gds:
         name, path = entry.split("=", 1)
         if not Path(path).is_file():

@@ -173,7 +173,7 @@ def expand(module, token):
 
 
 def instance(module, statement, path):
-    if module is None or len(statement) < 3 or statement[2] != "(":
+    if module is None or len(statement) < 4 or statement[2] != "(" or statement[-1] != ")":
         raise NetlistError(f"{path}: unparsed statement {' '.join(statement[:6])}")
     master, name = bit_name(statement[0]), bit_name(statement[1])
     connections = {}
@@ -226,6 +226,8 @@ class Graph:
                 self.loads.setdefault(bit, []).append(("port", bit, None))
         for name, (master, connections) in module.instances.items():
             directions = self.pin_directions(master)
+            if not connections and master in self.library.functions:
+                raise NetlistError(f"{name}: {master} has no connection")
             for pin, bits in connections.items():
                 width = len(bits)
                 for offset, net in enumerate(bits):

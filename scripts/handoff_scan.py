@@ -50,11 +50,18 @@ def shift_periods(path):
     return periods
 
 
+def chain_of(description, bit):
+    chain = next((chain for chain in description["chains"] if chain["bit"] == bit), None)
+    if chain is None:
+        raise ScanError(f"the description of {description['level']} has no chain {bit}")
+    return chain
+
+
 def first_flop(chain, partitions):
     segment = chain["segments"][0]
     if segment["instance"] is None:
         return plain(segment["cells"][0])
-    inner = partitions[segment["instance"]]["chains"][segment["partition_chain"]]
+    inner = chain_of(partitions[segment["instance"]], segment["partition_chain"])
     return f"{segment['instance']}/{first_flop(inner, {})}"
 
 
@@ -95,7 +102,10 @@ def check_level(level, description, netlist, periods, instances, faults):
             if inner is None:
                 faults.append(f"{level} chain {bit}: passes {segment['instance']}, which has no description")
                 continue
-            inner_chain = inner["chains"][segment["partition_chain"]]
+            inner_chain = next((entry for entry in inner["chains"] if entry["bit"] == segment["partition_chain"]), None)
+            if inner_chain is None:
+                faults.append(f"{level} chain {bit}: {segment['instance']} has no chain {segment['partition_chain']}")
+                continue
             if inner_chain["length"] != segment["length"]:
                 faults.append(f"{level} chain {bit}: {segment['instance']} chain {segment['partition_chain']} "
                               f"has {inner_chain['length']} flops, the segment {segment['length']}")
@@ -108,7 +118,8 @@ def check_level(level, description, netlist, periods, instances, faults):
             "level": level, "chain": bit, "domain": chain["domain"], "partition_instance": partition,
             "scan_in": chain["scan_in"], "scan_out": chain["scan_out"], "length": chain["length"],
             "inverted": "yes" if chain["inverted"] else "no",
-            "first_flop": first_flop(chain, instances), "last_flop": plain(chain["last"]),
+            "first_flop": first_flop(chain, instances) if counted == chain["length"] else "",
+            "last_flop": plain(chain["last"]),
             "shift_clock": f"{chain['domain']} {periods.get(chain['domain'], 0) / 1000:.1f} ns",
         })
     if own_flops != description["scan_flops"]:

@@ -22,9 +22,8 @@ export DBC_PLACE_GROWTH       = 1.18
 export DBC_UTILIZATION        = 0.54
 export DBC_ASPECT             = 1.3
 export DBC_CORE_SIZE          = 204.768 155.52
-# The row memory stands below the slice row, so that the four pin channels
-# are 14 um wide at this outline.
-export DBC_ROW_MEMORY        ?= south
+export DBC_ROW_MEMORY        ?= west
+export DBC_PAIR_GAP          ?= 0
 export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_tile/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_tile/macros.tcl
 

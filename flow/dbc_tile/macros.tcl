@@ -53,7 +53,7 @@ set memory_height [expr {double([[$row_memory getMaster] getHeight]) / $dbu}]
 # The channels carry no density blockage, because the detailed placer treats
 # a partial blockage as a full one and then has no room for the collars.
 set edge_gap 0.864
-set pair_gap 1.728
+set pair_gap $::env(DBC_PAIR_GAP)
 
 # The 259 frontier and status pins lie on the west edge beside the row and
 # turn to M3 and M5 there. With the row 0.9 um off that edge, global routing
@@ -61,16 +61,28 @@ set pair_gap 1.728
 set west_gap 8.64
 
 # Row memory
-# In the slice row it takes a fifth of the channel width. Below the row it
-# stands beside the lanes that read it (south) or against the row, inside the
-# height whose M6 the band already takes (under).
+# Out of the row it blocked M1 to M4 across the chain corridor (runs A to C),
+# so it stands in the row. Either it has a channel of its own between the
+# second and third pairs, or it stands at the west end with its pins facing
+# the west gap, which then is as wide as a pin channel.
 set memory_place $::env(DBC_ROW_MEMORY)
 set memory_channel 6.912
-set row_width [expr {8 * $macro_width + 4 * $pair_gap + $edge_gap + $west_gap}]
-if {$memory_place eq "row"} {
-  set row_width [expr {$row_width + $memory_width + $memory_channel + $pair_gap}]
+set row_width [expr {8 * $macro_width + 4 * $pair_gap + $edge_gap}]
+switch $memory_place {
+  row {
+    set row_width [expr {$row_width + $west_gap + $memory_width + $memory_channel + $pair_gap}]
+    set channels 4
+  }
+  west {
+    set row_width [expr {$row_width + $memory_width}]
+    set channels 5
+  }
+  default {
+    set row_width [expr {$row_width + $west_gap}]
+    set channels 4
+  }
 }
-set channel [expr {($core_right - $core_left - $row_width) / 4}]
+set channel [expr {($core_right - $core_left - $row_width) / $channels}]
 set channel [expr {floor($channel / 0.432) * 0.432}]
 if {$channel < 6.0} {
   utl::error FLW 932 [format "Pin channels of %.2f um are too narrow for the collars." $channel]
@@ -82,8 +94,14 @@ lassign $::env(DBC_CHAIN_SPAN) chain_low chain_high
 if {$row_bottom - $::env(MACRO_ROWS_HALO_Y) < $chain_high} {
   utl::error FLW 933 "The slice row reaches down into the chain pin span."
 }
+set memory_bottom [expr {floor(($core_top - $memory_height) / 0.048 + 1e-6) * 0.048}]
 
 set x [expr {$core_left + $west_gap}]
+if {$memory_place eq "west"} {
+  set x [expr {$core_left + $channel}]
+  place_macro -macro_name [$row_memory getName] -location [list $x $memory_bottom] -orientation R0
+  set x [expr {$x + $memory_width + $pair_gap}]
+}
 for {set pair 0} {$pair < 4} {incr pair} {
   set first [lindex $slices [expr {2 * $pair}] 1]
   set second [lindex $slices [expr {2 * $pair + 1}] 1]
@@ -93,7 +111,6 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$x + $macro_width + $pair_gap}]
   if {$pair == 1 && $memory_place eq "row"} {
     set x [expr {$x + $memory_channel}]
-    set memory_bottom [expr {floor(($core_top - $memory_height) / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [$row_memory getName] -location [list $x $memory_bottom] -orientation R0
     set x [expr {$x + $memory_width + $pair_gap}]
   }
@@ -102,7 +119,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Below the row the memory stands in the middle of the width, pins west
 set memory_x [expr {round(($core_left + $core_right) / 2 / 0.432) * 0.432}]
 switch $memory_place {
-  row {}
+  row - west {}
   south {
     set memory_bottom $core_bottom
     place_macro -macro_name [$row_memory getName] -location [list $memory_x $memory_bottom] -orientation R0
