@@ -54,6 +54,37 @@ if {$clock_tree_built} {
     utl::error FLW 961 "No time unit in $lib_file."
   }
   set value [expr {$unit eq "ns" ? $insertion / 1000.0 : $insertion}]
+
+  # The view's own clock tree paths (the earliest and latest register) go,
+  # so that the mean below is the only insertion the top reads. Every data
+  # input gets the sign-off slew limit, so that the top's repair and its
+  # electrical check see the wire that drives it.
+  set limit [expr {$unit eq "ns" ? $::env(DBC_VIEW_MAX_TRANSITION) / 1000.0 : $::env(DBC_VIEW_MAX_TRANSITION)}]
+  set kept {}
+  set group {}
+  set depth 0
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0 && ![string match *clock_tree_path* [join $group]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    regexp {^\s*pin\(\s*"?([^")]+)"?\s*\)} $line -> pin
+    lappend kept $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin ni {core_clk fabric_clk}} {
+      lappend kept "${indent}max_transition : $limit;"
+    }
+  }
+  set text [join $kept "\n"]
   set arcs ""
   foreach type {max_clock_tree_path min_clock_tree_path} {
     append arcs [format {

@@ -20,6 +20,13 @@ export DBC_CHAIN_SPAN         = 2.16 58.32
 export DBC_BAND_SPAN          = 62.64 124.20
 export DBC_CORE_MARGIN        = 2.16
 
+# The band stops this far short of the side edges, so that the partition
+# reaches its own M6 pins in it
+export DBC_BAND_EDGE          = 1.0
+
+# Slew limit given to every data input of the partitions' timing views (ps)
+export DBC_VIEW_MAX_TRANSITION = 320
+
 # ============================================================================
 # Routing and power
 # ============================================================================

@@ -18,6 +18,17 @@ estimate_parasitics -placement
 # HB1xp67 to HB4xp67. These are freed for the repair after the tree, where
 # one delay cell does the work of several buffers on the scan paths.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Input port nets
+# Hold repair put delay cells straight behind the far tiles' frontier pins,
+# where the long top net's slew made them take 600 ps (flat timing on S7).
+# The port buffer stays the first cell, and repairs go behind it.
+set port_nets {}
+foreach port [all_inputs -no_clocks] {
+  lappend port_nets {*}[get_nets -quiet -of_objects $port]
+}
+set_dont_touch $port_nets
+
 repair_design_helper
 repair_timing_helper -max_buffer_percent 30
 detailed_placement

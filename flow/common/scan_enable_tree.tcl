@@ -62,7 +62,11 @@ foreach inst $removed {
   }
 }
 set scan_enable $root
-utl::info FLW 952 "Scan-enable tree: [llength $removed] placement buffers taken out."
+utl::info FLW 953 "Scan-enable tree: [llength $removed] placement buffers taken out."
+
+# The edits above bypass the parasitics estimator, which refuses the next
+# buffer insertion (EST-0104) until it has estimated again.
+estimate_parasitics -placement
 
 proc dbc_pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -136,4 +140,4 @@ while {[llength [$scan_enable getITerms]] > $branch_fanout} {
   incr level
   incr branches [dbc_insert_level $scan_enable $branch_fanout $dbu $branch_cell scan_enable_branch$level]
 }
-utl::info FLW 951 "Scan-enable tree: $loads pins, $leaves leaf and $branches branch buffers in $level levels."
+utl::info FLW 954 "Scan-enable tree: $loads pins, $leaves leaf and $branches branch buffers in $level levels."

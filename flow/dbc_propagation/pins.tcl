@@ -29,11 +29,12 @@ dbc_place_edge_pins [concat [dbc_port_bits chain1_data*] [dbc_port_bits chain1_t
 # Frontier and status
 # A near tile's pins face their partners at the same heights. The far
 # tile's pins sit half a step above, between them, and its nets leave
-# through the reserved band over the near tile.
-dbc_place_edge_pins [tile_side_pins 1] west M4 $::env(DBC_BAND_SPAN) 0.0
-dbc_place_edge_pins [tile_side_pins 0] west M4 $::env(DBC_BAND_SPAN) 0.5
-dbc_place_edge_pins [tile_side_pins 2] east M4 $::env(DBC_BAND_SPAN) 0.0
-dbc_place_edge_pins [tile_side_pins 3] east M4 $::env(DBC_BAND_SPAN) 0.5
+# through the reserved band over the near tile. All lie on M6, as the
+# tiles' pins do.
+dbc_place_edge_pins [tile_side_pins 1] west M6 $::env(DBC_BAND_SPAN) 0.0
+dbc_place_edge_pins [tile_side_pins 0] west M6 $::env(DBC_BAND_SPAN) 0.5
+dbc_place_edge_pins [tile_side_pins 2] east M6 $::env(DBC_BAND_SPAN) 0.0
+dbc_place_edge_pins [tile_side_pins 3] east M6 $::env(DBC_BAND_SPAN) 0.5
 
 # South edge
 set south {}

@@ -18,10 +18,12 @@ dbc_place_edge_pins [concat [dbc_port_bits row_out_data*] [dbc_port_bits row_out
   [dbc_port_bits row_out_valid*]] west $chain_layers $::env(DBC_CHAIN_SPAN)
 
 # Frontier and status
-# These lie level with the reserved M6 band, through which the top reaches
-# the far tiles, and stay on M4 below it.
+# These lie on M6 in the reserved band, through which the top reaches the far
+# tiles straight over the near tile. On M4 the top could reach them only by
+# vias in the channels, and its nets went round the near tile on M2 (flat
+# timing on S7: 364 um and -514.4 ps to the east far tile).
 dbc_place_edge_pins [concat [dbc_port_bits frontier_bits*] [dbc_port_bits frontier_valid] \
-  [dbc_port_bits status_idle] [dbc_port_bits status_matrix_done]] west M4 $::env(DBC_BAND_SPAN)
+  [dbc_port_bits status_idle] [dbc_port_bits status_matrix_done]] west M6 $::env(DBC_BAND_SPAN)
 
 # South edge
 # Every remaining port, with the clock in the middle of the edge.
