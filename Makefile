@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include scripts/checks_sim.mk
 include scripts/checks_timing.mk
+include scripts/handoff.mk
 
 .PHONY: all cases bench early ci signoff lock
 
