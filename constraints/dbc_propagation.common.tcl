@@ -68,9 +68,10 @@ budget $core_outside 0.6 \
   {}
 
 # Frontier and tile status
-# The far tiles' nets cross the near tiles, so the top keeps 40% of the
-# period on these ports.
-budget $core_outside 0.7 \
+# The far tiles' nets cross the near tiles. Measured in flat timing, the
+# partition needs about 145 ps to the pin and the top half the period, so
+# the partition keeps 25%.
+budget $core_outside 0.75 \
   [get_ports {tile_idle[*] tile_matrix_done[*]}] \
   [get_ports {frontier_bits[*] frontier_valid[*]}]
 

@@ -61,9 +61,10 @@ budget $core_outside 0.6 \
   [get_ports row_out_*]
 
 # Frontier and status
-# A far tile reaches the propagation partition over the near tile, so the
-# top keeps 40% of the period on these ports.
-budget $core_outside 0.7 \
+# A far tile reaches the propagation partition over the near tile. Measured
+# in flat timing, the tile needs about 190 ps from the pin and the top half
+# the period, so the tile keeps 25%.
+budget $core_outside 0.75 \
   [get_ports frontier_*] \
   [get_ports status_*]
 

@@ -26,15 +26,16 @@ is mirrored, so every tile has its near edge toward ``u_propagation``.
    ======================  ===================  ============  ================
    Instance                Module               Outline (um)  Role
    ======================  ===================  ============  ================
-   ``u_tile_west_far``     ``dbc_tile``         191 x 147     tile 0, chain 0
-   ``u_tile_west_near``    ``dbc_tile``         191 x 147     tile 1, chain 0
-   ``u_propagation``       ``dbc_propagation``  63 x 127      both chains
-   ``u_tile_east_near``    ``dbc_tile``         191 x 147     tile 2, chain 1
-   ``u_tile_east_far``     ``dbc_tile``         191 x 147     tile 3, chain 1
+   ``u_tile_west_far``     ``dbc_tile``         209 x 160     tile 0, chain 0
+   ``u_tile_west_near``    ``dbc_tile``         209 x 160     tile 1, chain 0
+   ``u_propagation``       ``dbc_propagation``  89 x 177      both chains
+   ``u_tile_east_near``    ``dbc_tile``         209 x 160     tile 2, chain 1
+   ``u_tile_east_far``     ``dbc_tile``         209 x 160     tile 3, chain 1
    ======================  ===================  ============  ================
 
-The outlines are the planned ones and follow the first placement. Channels
-between partitions are at most 12 um wide.
+The outlines are the die sizes within the die area goals of the locked
+limits (33,500 um2 for a tile at 1.3:1, 15,900 um2 for the propagation
+partition at 1:2). Channels between partitions are at most 12 um wide.
 
 2 Boundary timing
 =================
@@ -74,8 +75,8 @@ mode the same percentages apply to the 10 ns period.
    ===================================  ===========================  ===========================  ======  ===  ========
    Row chain, far tile to near tile     tile ``row_out_*``           tile ``chain_in_*``          400     200  400
    Row chain, near tile to propagation  tile ``row_out_*``           ``chain0_*``, ``chain1_*``   400     200  400
-   Frontier slice                       ``frontier_*``               tile ``frontier_*``          300     400  300
-   Tile status                          tile ``status_*``            ``tile_*``                   300     400  300
+   Frontier slice                       ``frontier_*``               tile ``frontier_*``          250     500  250
+   Tile status                          tile ``status_*``            ``tile_*``                   250     500  250
    Broadcast and configuration          top                          tile ``bcast_*``, ``cfg_*``  600          400
    Frame start and label credit         top                          propagation inputs           600          400
    Partition reset and BIST start       top                          partition inputs             600          400
@@ -85,18 +86,26 @@ mode the same percentages apply to the 10 ns period.
 The abutting interfaces cross one channel of at most 12 um, so their 200 ps
 goes almost entirely to the clock difference between the two partitions.
 
-The far tiles' frontier and status nets are the longest at the top. They run
-on M6 over the near tile, about 191 um plus two channels, with no repeater,
-because the top places no cells inside a partition. With the platform's M6
-values (11.9 ohm/um, 0.176 fF/um) a 215 um net has about 2.6 kohm and 38 fF,
-and its distributed delay is near 40 ps. The driver's delay into that load
-and the slow slew at the far pin about double it, so about 100 ps is
-planned at SS, and the 400 ps share leaves 300 ps for the clock difference.
-The frontier outputs of ``u_propagation`` toward tiles 0 and 3, and the
-status outputs of every tile, are constrained with a 50 fF load to size
+The far tiles' frontier and status nets are the longest at the top. Their
+pins lie on M6 in the reserved band on both partitions, so that each net
+runs straight over the near tile in the band, about 230 um including two
+channels, with no repeater, because the top places no cells inside a
+partition. Flat timing on the outputs of sign-off S7, where these pins were
+still on M4, measured the split of the worst path to the east far tile
+(runs/frontier_path.rst): 126.5 ps from the propagation partition's clock
+to its pin, 574.0 ps on a top net that went round the near tile on M2
+(364 um, 85.6 fF), 689.7 ps from the far tile's pin to its register because
+a delay cell stood at the pin behind a 1.6 ns slew, and 94.2 ps of clock
+difference. A net in the band over the near tile took 103.5 ps in the same
+run. The budgets above give each partition 250 ps and the top 500 ps, which
+covers a band route, the clock difference and the uncertainty that flat
+timing charges once. They hold only while the slew at a far tile's pin stays
+within the 320 ps limit that the tiles' timing views now carry on every data
+input. The frontier outputs of ``u_propagation`` toward tiles 0 and 3, and
+the status outputs of every tile, are constrained with a 50 fF load to size
 their drivers for these nets. Because the four tiles are one module, every
 tile has the far tile's budget on these ports, and the near tiles' short
-nets get the same 400 ps.
+nets get the same share.
 
 2.3 Hold
 --------
@@ -137,8 +146,8 @@ mode. The minimum delay is 0 on inputs and -20 ps on outputs.
    ``bist_done``, ``bist_fail``                             out        60%       40%     10 fF
    ``chain_in_*``                                           in         60%       40%
    ``row_out_*``                                            out        60%       40%     10 fF
-   ``frontier_bits``, ``frontier_valid``                    in         70%       30%
-   ``status_idle``, ``status_matrix_done``                  out        70%       30%     50 fF
+   ``frontier_bits``, ``frontier_valid``                    in         75%       25%
+   ``status_idle``, ``status_matrix_done``                  out        75%       25%     50 fF
    ``test_mode``, ``scan_en``, ``scan_in``                  in         60%       40%
    ``scan_out``                                             out        60%       40%     10 fF
    =======================================================  =========  ========  ======  =====
@@ -152,9 +161,9 @@ mode. The minimum delay is 0 on inputs and -20 ps on outputs.
    ``label_credit``, ``bist_start``                    in         60%       40%
    ``label_*``, ``bist_done``, ``bist_fail``           out        60%       40%     10 fF
    ``chain0_*``, ``chain1_*``                          in         60%       40%
-   ``tile_idle``, ``tile_matrix_done``                 in         70%       30%
-   ``frontier_*`` toward tiles 0 and 3                 out        70%       30%     50 fF
-   ``frontier_*`` toward tiles 1 and 2                 out        70%       30%     10 fF
+   ``tile_idle``, ``tile_matrix_done``                 in         75%       25%
+   ``frontier_*`` toward tiles 0 and 3                 out        75%       25%     50 fF
+   ``frontier_*`` toward tiles 1 and 2                 out        75%       25%     10 fF
    ``test_mode``, ``scan_en``, ``scan_in``             in         60%       40%
    ``scan_out``                                        out        60%       40%     10 fF
    ==================================================  =========  ========  ======  =====

@@ -44,11 +44,11 @@ model = ["sim/fakeram_256x128.v"]
 # ----------------------------------------------------------------------------
 
 # Frontier and status nets of the far tiles pass over the near tiles, so
-# the partition keeps 30% of the period on them.
+# the partition keeps 25% of the period on them.
 [[timing.port]]
 name       = ["frontier_*", "tile_*"]
-input_pct  = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 
 # Every other port keeps 40% inside the partition.
 [[timing.port]]

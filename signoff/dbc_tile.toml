@@ -43,11 +43,11 @@ model = ["sim/fakeram_256x64.v"]
 # ----------------------------------------------------------------------------
 
 # Frontier and status nets of a far tile pass over the near tile, so the
-# tile keeps 30% of the period on them.
+# tile keeps 25% of the period on them.
 [[timing.port]]
 name       = ["frontier_*", "status_*"]
-input_pct  = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 
 # Every other port keeps 40% inside the tile.
 [[timing.port]]
