@@ -23,11 +23,13 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Hold repair put delay cells straight behind the far tiles' frontier pins,
 # where the long top net's slew made them take 600 ps (flat timing on S7).
 # The port buffer stays the first cell, and repairs go behind it.
-set port_nets {}
+set block [ord::get_db_block]
 foreach port [all_inputs -no_clocks] {
-  lappend port_nets {*}[get_nets -quiet -of_objects $port]
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
 }
-set_dont_touch $port_nets
 
 repair_design_helper
 repair_timing_helper -max_buffer_percent 30
