@@ -15,9 +15,12 @@ export ADDITIONAL_LIBS        = $(DBC_MACRO_LIBS)
 # Partitions stand bottom-aligned in one row, so these spans are measured
 # from the partition's south edge and line up across the row. The chain pins
 # lie below the tile's slice macros. The band spans at least a third of the
-# height of every partition and ends below the shortest of them.
-export DBC_CHAIN_SPAN         = 2.16 58.32
-export DBC_BAND_SPAN          = 62.64 124.20
+# height of every partition and ends below the shortest of them. It stands
+# directly above the chain pins, so that it covers only the lower third of
+# the slice row, where the read-data pins are, and leaves M6 over the
+# write-data and address pins to the tile (runs A to F).
+export DBC_CHAIN_SPAN         = 2.16 40.32
+export DBC_BAND_SPAN          = 40.32 101.88
 export DBC_CORE_MARGIN        = 2.16
 
 # The band stops this far short of the side edges, so that the partition
