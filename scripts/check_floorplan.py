@@ -196,7 +196,10 @@ def check_band(report, block, level):
         box = obstruction.getBBox()
         if box.getTechLayer() is None or box.getTechLayer().getName() != "M6":
             continue
-        if box.xMin() <= die.xMin() and box.xMax() >= die.xMax():
+        # The band may stop short of the side edges by the settings' margin,
+        # which leaves the partition's own M6 pins reachable
+        margin = round(float(os.environ.get("DBC_BAND_EDGE", "0")) * block.getDbUnitsPerMicron())
+        if box.xMin() - die.xMin() <= margin and die.xMax() - box.xMax() <= margin:
             bands.append(box)
     report.check(len(bands) == 1, "M6 band across the partition", str(len(bands)))
     if not bands:
