@@ -1000,61 +1000,88 @@ the row about 903 um.
 10.3 Tiles
 ----------
 
-The eight slice SRAMs stand in one row along the north edge of the tile, in
-four pairs whose pins face a shared channel. Together they are 8 x 16.72 =
-134 um wide, which leaves about 57 um of the tile width for the four channels
-that hold the collars and read registers. The chain runs from the far edge to
-the near edge beneath the macros, with each slice ORed in at its pair. The row
-memory stands in the same row between the second and third pairs, with its pins
-toward a channel of its own. On the south edge it blocked M1 to M4 in the
-chain's corridor, and a global-route probe of the placed tile overflowed beside
-it. The lanes and the neighbor counts lie along the south edge near the
-broadcast pins.
+The tile is 209.088 x 159.84 um (core 204.768 x 155.52 um), 1.3:1 within its
+die area goal of 33,500 um2. The eight slice SRAMs and the row memory stand in
+one row along the north edge. The slices form four pairs whose pins face a
+shared channel, the pairs abut back to back, and the row memory stands at the
+west end with its pins facing a channel of its own along the west edge. The
+five channels share the 53.4 um that the macros leave, at 10.368 um each. The
+chain runs from the far edge to the near edge beneath the row, with each slice
+ORed in below its pair. The lanes, the neighbor counts and the broadcast inputs
+lie along the south edge.
+
+Below the row the tile is free of macros from edge to edge, because the 1,027
+chain nets cross the whole width. Three places for the row memory below the
+row (on the south edge, and against the row with the band at two heights)
+blocked M1 to M4 across the chain corridor, and global routing did not
+converge in any of them (runs/layout.rst, section 13).
+
+The routing demand of a pair channel is given below. The read data leave the
+channel downward, and the write data reach it from above over the macros,
+where M5 is free and M6 is free above the band.
+
+.. table:: Nets and tracks of one pair channel (10.368 um)
+
+   ==========================================  =====  ====================================
+   Item                                        Nets   Tracks
+   ==========================================  =====  ====================================
+   Read data, two macros, down to the chain    256    M3 288, M5 216 less 13 for straps
+   Write data, two macros, from the write bus  256    M6 over the row above the band, 872
+                                                      less 93 for straps, shared by the
+                                                      four channels
+   Address, chip and write enable, two macros  20     M3 and M5 in the channel
+   Collar and BIST nets                        about  local, inside the channel
+                                               20
+   ==========================================  =====  ====================================
+
+The lower 37 um of the channel, where the read-data pins are, therefore
+carries about 276 nets on 491 vertical tracks (56%). The two write buses
+(2 x 136 nets) need 272 of the 779 M6 tracks over the row above the band.
 
 Each signal group of a tile is placed on one edge. All four tiles use one
 abstract, and the west tiles are mirrored about the vertical axis, which keeps
-the height of each pin. The pins are listed below with the horizontal tracks of
-their edge (147 um high, M4 at 0.048 um and M6 at 0.064 um). The frontier and
-status pins lie on M6 inside the reserved band (section 10.5), so a near tile's
-pins line up with the nets that pass over it to the far tile.
+the height of each pin. The pins are listed below with the tracks of their
+span.
 
 .. table:: Tile pins by edge
 
-   =====  ==================================  =========  =======  ======  =====
-   Edge   Signals                             Pins       Layer    Tracks  Share
-   =====  ==================================  =========  =======  ======  =====
-   far    chain in                            1,027      M4       3,068   33%
-   near   row out                             1,027      M4       3,068   33%
-   near   frontier slice, valid, status       259        M6 band  767     34%
-   south  broadcast, configuration, BIST,     about 190  M5       3,990   5%
+   =====  ==================================  =========  =======  =================  =====
+   Edge   Signals                             Pins       Layer    Span (um), tracks  Share
+   =====  ==================================  =========  =======  =================  =====
+   far    chain in                            1,027      M4, M6   2.16 to 40.32,     74%
+                                                                  1,391
+   near   row out                             1,027      M4, M6   2.16 to 40.32,     74%
+                                                                  1,391
+   near   frontier slice, valid, status       259        M6 band  40.32 to 101.88,   27%
+                                                                  962
+   south  broadcast, configuration, BIST,     about 190  M5       whole edge, 4,266  4%
           scan, reset, tile_index
-   =====  ==================================  =========  =======  ======  =====
+   =====  ==================================  =========  =======  =================  =====
 
 10.4 Propagation partition
 --------------------------
 
-The propagation partition keeps the visited, core, member and frontier vectors
-in columns between its west and east chain pins, with the label SRAM at the
-middle of its north edge. On the south edge the SRAM blocked M1 to M4 in the
-corridor between the chain pins, and global routing overflowed beside it. Each side edge (127 um) carries one chain and the frontier and
-status nets of two tiles, as listed below.
+The propagation partition is 88.992 x 177.12 um (core 84.672 x 172.8 um), 1:2
+within its die area goal of 15,900 um2. It keeps the visited, core, member and
+frontier vectors in columns between its west and east chain pins, with the
+label SRAM at the middle of its north edge, out of the corridor between the
+chain pins. Each side edge carries one chain and the frontier and status nets
+of two tiles, as listed below.
 
 .. table:: Propagation pins on each side edge
 
-   ==============================================  =====  ======  ======  =====
-   Signals                                         Pins   Layer   Tracks  Share
-   ==============================================  =====  ======  ======  =====
-   chain in                                        1,027  M4      2,643   39%
+   ==============================================  =====  =======  =================  =====
+   Signals                                         Pins   Layer    Span (um), tracks  Share
+   ==============================================  =====  =======  =================  =====
+   chain in                                        1,027  M4, M6   2.16 to 40.32,     74%
+                                                                   1,391
+   frontier slices, valid and status of two tiles  518    M6 band  40.32 to 101.88,   54%
+                                                                   962
+   ==============================================  =====  =======  =================  =====
 
-   frontier slices, valid and status of two tiles  518    M6      767     68%
-                                                          band
-   ==============================================  =====  ======  ======  =====
-
-The 1,545 pins of a side edge would take 58% of its M4 tracks, more than every
-second track, so the chain is placed on M4 and the frontier and status pins on
-M6. The frontier and status pins must lie in the band rows to meet the tile
-pins and the nets that pass over the near tile, and there they take
-518 of 767 tracks (68%). This is the densest pin edge of the design.
+A near tile's frontier and status pins face their partners at the same
+heights. The far tile's pins on the propagation partition sit half a step
+above, and their nets run over the near tile in the band.
 
 10.5 Routing layers
 -------------------
@@ -1062,10 +1089,12 @@ pins and the nets that pass over the near tile, and there they take
 The partitions route on M1 to M6 and the top on M1 to M7. A third of the M6
 signal tracks over each partition is kept free of partition signals for the
 top's nets to the far tiles, in a band that lies at the same height across the
-row. Over a tile the band is 49 um high (767 tracks), and the far tile on each
-side needs 259 nets (frontier slice, valid and status), which take 17 um of it.
-Over the propagation partition the same band covers 39% of the height, because
-that partition is 20 um lower than the tiles. The partitions' M6 supply straps
+row, from 40.32 to 101.88 um above the partitions' south edges (61.56 um, 962
+tracks). It stands directly above the chain pins and covers only the lower
+third of the tiles' slice row, where the read-data pins are, so that M6 over
+the write-data and address pins stays with the tile. The far tile on each side
+needs 259 nets in it. The band stops 1 um short of each side edge, so that a
+partition reaches its own M6 pins there. The partitions' M6 supply straps
 continue through the band at their normal pitch, because a band without straps
 would break the tile's IR drop share under the slice SRAMs.
 
