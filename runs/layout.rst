@@ -382,3 +382,40 @@ the memory's footprint, over the full height of the chain corridor. The
 and M4 they have only M6 over it, which cannot hold them. None of the three
 converged, and each was stopped in the extra iterations. The row memory
 therefore stays in the slice row.
+
+13.3 Row memory in the row (runs D, E, F)
+-----------------------------------------
+
+With the row memory back in the row, the abutting pairs and a row memory at
+the west end with its pins toward the west edge leave five channels of
+10.368 um (D, E). With its own channel between the second and third pairs
+the four pair channels are 9.072 um (F). E and F also lower the band to
+40.32 to 101.88 um, directly above chain pins compressed to 2.16 to
+40.32 um, so that M6 over the upper two thirds of the slice row, where the
+write-data and address pins are, belongs to the tile. All three build the
+scan-enable tree, repair slew and capacitance after the tree, and use the
+flow's own global route with repair.
+
+.. table:: Row memory in the row
+
+   ===  ===========  ================  ===============  ==========  =====================
+   Run  Row memory   Band (um)         Congested        Setup WNS   Hold WNS after
+                                       gcells           after       repair (ps)
+                                                        repair (ps)
+   ===  ===========  ================  ===============  ==========  =====================
+   D    west end     62.64 to 124.20   477, 12, 131,    not reached not reached
+                                       92 at 5 to 20
+   E    west end     40.32 to 101.88   60 at 5, 0 at    +0.3        -49.4 on one scan
+                                       extra pass 5                 input
+   F    own channel  40.32 to 101.88   1 at 5, 0 at     +0.4        -72.6
+                                       extra pass 6
+   ===  ===========  ================  ===============  ==========  =====================
+
+D's remaining congestion sat at x 80 to 120 um and y 60 to 100 um, under the
+band in the slice row, and it was stopped at its 20th pass. E and F routed
+globally with no overflow and no ``-allow_congestion`` (E: 33.5% of the
+resource used, M6 52.6%, M4 41.8%, M5 11.9%), and both met setup after the
+repair on global-route parasitics, against the -538.1 ps that P9 read at the
+same stage without repair. E, with the wider channels and less hold left,
+was taken forward as run P11. The global route of E took 49 s, its repair
+of setup, slew and hold about 10 minutes.
