@@ -54,9 +54,12 @@ export PLACE_DENSITY          = 0.50
 
 # The top's registers line the south strip across the whole row. With the
 # tree builder's default clusters, ten broadcast registers saw 76 ps of clock
-# slew at TT against 60 ps, so leaf clusters are kept small.
-export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 25
+# slew at TT against 60 ps, so leaf clusters are kept small. At a diameter
+# of 25 um (S7) two broadcast registers still saw 79.7 ps, and a port
+# register's 27 um leaf (u_frame_control.matrix_go) arrived 52.6 ps after
+# the port registers' mean, against 50 ps.
+export CTS_CLUSTER_SIZE       = 10
+export CTS_CLUSTER_DIAMETER   = 15
 
 # ============================================================================
 # Scan
