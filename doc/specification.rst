@@ -1181,22 +1181,24 @@ the top. Its runs are listed below.
 
    +test=short_frames          a full frame with        every label, no loss,
                                random and long (over    duplicate, stale row or
-                               100 cycles)              stale core flag
-                               m_axis_tready stalls,
-                               then frames of 1 and
-                               300 detections with
+                               100 cycles)              stale core flag,
+                               m_axis_tready stalls,    EXPANSION_CYCLES equal
+                               then frames of 1 and     over stale and cleared
+                               300 detections with      slice words
                                MIN_NEIGHBORS at 0 and
-                               at 2
+                               at 2, then a frame of
+                               768 lone points sent
+                               once after the dense
+                               frame and once after a
+                               BIST run
 
    +test=frontier              a 255-row frontier       labels against the
-                               slice, a core point      model, no split cluster,
-                               reached only by the      labels of the lone
-                               last row, the late row   points against the
-                               in tile 0 and in tile    bench's own reference
-                               3, a line of core
-                               points, then 608 lone
-                               points that each seed
-                               a cluster
+                               slice, a core point      model, no split cluster
+                               reached only by the
+                               last row, the late row
+                               in tile 0 and in tile
+                               3, and a line of core
+                               points
 
    +test=overflow              a 1,030-beat input,      first 1,024 kept,
                                then a normal frame      OVERFLOW set, next
@@ -1258,9 +1260,9 @@ lists it as an extra bench, because the design's own bench may not reach
 inside the design. Its run counts for coverage and mutants, but not at a
 release.
 
-The runs simulate 949 us together. Side by side on two cores of a loaded
-machine they took 17.0 to 20.0 s of CPU time, against 14.7 to 17.3 s without
-the lone-point frame, within the 40 s that the testbench is held to. The
+The runs simulate 1,100 us together. The sign-off command gave 19.0 to
+23.7 s of simulation time for them on a loaded machine, within the 40 s that
+the testbench is held to. The
 memory fault run simulates 31 us in about 0.5 s.
 The workload run prints ``FIGURE matrix_cycles``, ``FIGURE lanes`` and ``FIGURE
 frame_cycles``, and its activity gives the power for IR analysis. The sign-off

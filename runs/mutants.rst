@@ -230,3 +230,85 @@ no further test was tried against them. The runs simulate 949 us, and the
 eleven runs took 17.0 to 20.0 s of CPU side by side on two loaded cores.
 Top survivor 19 would be caught by faulting every macro in turn, which was
 not added. No gate-level run was made with the new bench.
+
+8 Stale slices above N
+======================
+
+Survivors 11, 21 and 29 drop the visited mark that the merge gives a point
+at or above N when a frame starts. Such a point can then join a cluster
+only through a bit above column N-1 in a row that the engine reads. A lane
+writes the slice word that holds column N-1 with zeros above it, so only
+slices that lie wholly above N-1 still hold bits of an earlier frame.
+Survivor 11 (point 350, N from 320 to 350) and survivor 21 (point 448, N
+of 448) lose the mark of a point in the slice of column N-1. No row that
+can be read carries that point, so no test can see them. Survivor 29
+(points N to 799, N from 768 to 799) shows only at N = 768, where slice 6
+lies wholly above N-1. A point of 768 to 799 then joins the first cluster
+whose row carries it. It is not core and reads no row, so no label
+changes, but its word is added to the cluster's label write-back, and the
+expansion phase grows by three cycles for each such word.
+
+The specification masks every row word to N in the merge, so bits above N
+take no part in the expansion, and a frame must take the same number of
+expansion cycles whatever the slices held before it. The short-frame run
+now ends with a frame of 768 lone points under ``SET_SOLO``, sent twice.
+The first time its rows read slices 6 and 7 as the dense frame left them,
+all ones, and the second time as a BIST run left them, all zeros. The run
+fails when ``EXPANSION_CYCLES`` differs between the two. The frame takes
+over the frontier run's 608 lone points, so the seed search still returns
+every index below 768 in turn, and the short-frame run's watchdog was
+raised with it.
+
+The new checks were seen to fail on three temporary bad edits, each made
+in a copy outside the repository:
+
+- With survivor 29 put into a copy of ``dbc_frontier_merge.sv``, the run
+  reported ``BENCH FAIL frame 200: EXPANSION_CYCLES 16181 over stale
+  ones, 16157 over zeros``. The 24 cycles are the write-back of label
+  words 192 to 199.
+- With the bench expecting one cycle more the second time, it reported
+  ``BENCH FAIL frame 200: EXPANSION_CYCLES 16157 over stale ones, 16157
+  over zeros``.
+- With the bench expecting 769 clusters of the built frame, it reported
+  ``BENCH FAIL bench: lone-point frame is not built as intended``.
+
+Survivors 4 and 15 cannot be seen either. With survivor 4 the label
+collar's read register loads in every cycle. The macro output changes only
+at an access, and after a write it shows the word as it stood before the
+write, which the read of the same word has already loaded. The write-back,
+the label output and the BIST compare use the register only once a read
+has reached it, and there both designs hold the same data. Survivor 15
+sets a bit of ``fetch_nibble`` in cycles without a fetch, but the register
+is read only in the cycle after a fetch, and two fetches never follow each
+other.
+
+Each level was then judged on two cores with::
+
+   signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 2
+
+The figures are listed below against those of section 7.
+
+.. table:: Stale slices, before and after
+
+   ================  ===================  ===================  ======================  ===================
+   Level             All (before, after)  Control              Own bench alone (all)   Lines, branches
+   ================  ===================  ===================  ======================  ===================
+   dbc_propagation   25/30, 26/30         17/20, 17/20         80.0%, 83.3%            100%, 100%
+   dbc_tile          27/30, 27/30         18/20, 18/20         86.7%, 86.7%            100%, 100%
+   dbc_top           26/30, 26/30         17/20, 17/20         86.7%, 86.7%            99.5%, 98.3%
+   ================  ===================  ===================  ======================  ===================
+
+The propagation partition now meets its bar of 26 of 30. Its remaining
+survivors in the draw over all modules are 4, 11, 15 and 21, for the
+reasons above, and its mutants check fails only on the pending row of the
+propagation mutants, under which nothing fails any more. The tile and the
+top keep their figures.
+
+The runs now simulate 1,100 us against 949 us. The short-frame run grew
+from 170 us to 413 us and the frontier run fell from 127 us to 35 us. The
+tool's ``rtl_simulation_s`` was 20.1 s in a bench run on the same two
+cores before the change, and 19.0 to 19.5 s in the three runs above. A
+bench run on its own after the change gave 23.7 s, so the figure moves by
+a fifth with the load of the machine. The specification's table of
+testbench runs still lists the lone points under the frontier run. No
+gate-level run was made.
