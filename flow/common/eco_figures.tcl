@@ -13,8 +13,8 @@ proc dbc_eco_figures {stage} {
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(DBC_FUNC_SDC)]
   set figures [dict create \
-    setup [expr {[sta::worst_slack -max -corner slow] * 1e12}] \
-    hold  [expr {[sta::worst_slack -min -corner fast] * 1e12}] \
+    setup [sta::worst_slack -max -corner slow] \
+    hold  [sta::worst_slack -min -corner fast] \
     slew  [sta::max_slew_violation_count] \
     cap   [sta::max_capacitance_violation_count]]
   utl::info FLW 995 "$stage: setup WNS [format %.1f [dict get $figures setup]] ps at slow,\
