@@ -172,6 +172,29 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 990 "$neighbours more nets of neighbouring cells rerouted."
+
+# Nets of the router's last markers
+# The flow's router can stop with a few shorts at SRAM pin edges (P11: six
+# on M4 at one slice's read-data pins). Those nets lose their wires, so that
+# the router takes a fresh path to the pins.
+set marked 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set report [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [regsub -all {\\} $name {}]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr marked
+    }
+  }
+}
+utl::info FLW 993 "$marked nets of the router's markers rerouted."
 set grt_args {}
 if {[info exists ::env(DBC_GRT_ARGS)] && [lsearch $::env(DBC_GRT_ARGS) -allow_congestion] >= 0} {
   set grt_args -allow_congestion
