@@ -23,6 +23,17 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(DBC_FUNC_SDC)]
 
+# Nets marked do-not-touch by an earlier flow version (the input port
+# nets of run P11) are released, so that repair can fix their slew.
+set released 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 984 "$released nets released from do-not-touch."
+
 utl::info FLW 985 [format "Routed: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast." \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 utl::info FLW 987 "Routed: [sta::max_slew_violation_count] slew and\

@@ -19,18 +19,6 @@ estimate_parasitics -placement
 # one delay cell does the work of several buffers on the scan paths.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Input port nets
-# Hold repair put delay cells straight behind the far tiles' frontier pins,
-# where the long top net's slew made them take 600 ps (flat timing on S7).
-# The port buffer stays the first cell, and repairs go behind it.
-set block [ord::get_db_block]
-foreach port [all_inputs -no_clocks] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
-  }
-}
-
 repair_design_helper
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
