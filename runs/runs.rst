@@ -38,6 +38,13 @@ has been routed yet, so there is no DRC count.
    P9E    dbc_tile          2      ECO stop    +1.2 *    n/a        -6.3 *     2 (allowed)  1,430   0.52    33,135 (229.0 x 144.7)
    T4     dbc_top           2      6_final     -33.7     -663.2     -35.7      0         0           0.65    246,316 (1,086.0 x 226.8)
    T4E    dbc_top           2      ECO         -1.1      -2.2       -36.8      0         0           0.65    246,316 (1,086.0 x 226.8)
+   A      dbc_tile          2      5_1 stop    n/a       n/a        n/a       2,004 +   not routed  0.54    31,845 (204.8 x 155.5)
+   B      dbc_tile          2      5_1 stop    n/a       n/a        n/a       2,035 +   not routed  0.54    31,845 (204.8 x 155.5)
+   C      dbc_tile          2      5_1 stop    n/a       n/a        n/a       1,917 +   not routed  0.54    31,845 (204.8 x 155.5)
+   D      dbc_tile          2      5_1 stop    n/a       n/a        n/a       92 +      not routed  0.54    31,845 (204.8 x 155.5)
+   E      dbc_tile          2      5_1_grt     +0.3      -1,153.8   -49.4 *   0         not routed  0.536   31,845 (204.8 x 155.5)
+   F      dbc_tile          2      5_1_grt     +0.4      -1,118.9   -72.6 *   0         not routed  0.54    31,845 (204.8 x 155.5)
+   P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4     0         6           0.536   31,845 (204.8 x 155.5)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -78,7 +85,15 @@ and the run did not land. T4 is the top laid out again with each
 partition's scan pins under it and denser M7 straps; its setup and hold are
 the sign-off run S7, and T4E's those of the partial run S8; their
 utilization is the flow's final report (design area 160,617 um2, 65%).
-``layout.rst`` records P5 to T4, and ``signoff/`` the sign-off runs.
+Runs A to F are tile floorplans at 1.3:1 judged at global route; their
+overflow marked + is the count of congested gcells at the last report of a
+route that did not converge and was stopped, and their setup and hold are
+the repair's own figures after global routing (TNS there is the flow
+constraints' figure, with scan_en free). P11 is run E taken to GDS; its
+setup is the flow's final report, its hold the ECO's reading of the routed
+database at FF with the functional constraints, and its DRC count the
+router's markers after its twelfth pass.
+``layout.rst`` records P5 to P11, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.
