@@ -42,8 +42,8 @@ has been routed yet, so there is no DRC count.
    B      dbc_tile          2      5_1 stop    n/a       n/a        n/a       2,035 +   not routed  0.54    31,845 (204.8 x 155.5)
    C      dbc_tile          2      5_1 stop    n/a       n/a        n/a       1,917 +   not routed  0.54    31,845 (204.8 x 155.5)
    D      dbc_tile          2      5_1 stop    n/a       n/a        n/a       92 +      not routed  0.54    31,845 (204.8 x 155.5)
-   E      dbc_tile          2      5_1_grt     +0.3      -1,153.8   -49.4 *   0         not routed  0.536   31,845 (204.8 x 155.5)
-   F      dbc_tile          2      5_1_grt     +0.4      -1,118.9   -72.6 *   0         not routed  0.54    31,845 (204.8 x 155.5)
+   E      dbc_tile          2      5_1_grt     +0.3      0          -49.4 *   0         not routed  0.536   31,845 (204.8 x 155.5)
+   F      dbc_tile          2      5_1_grt     +0.4      0          -72.6 *   0         not routed  0.54    31,845 (204.8 x 155.5)
    P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4     0         6           0.536   31,845 (204.8 x 155.5)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
@@ -88,8 +88,8 @@ utilization is the flow's final report (design area 160,617 um2, 65%).
 Runs A to F are tile floorplans at 1.3:1 judged at global route; their
 overflow marked + is the count of congested gcells at the last report of a
 route that did not converge and was stopped, and their setup and hold are
-the repair's own figures after global routing (TNS there is the flow
-constraints' figure, with scan_en free). P11 is run E taken to GDS; its
+the repair's own figures after global routing, with the flow's constraints
+(scan_en free). P11 is run E taken to GDS; its
 setup is the flow's final report, its hold the ECO's reading of the routed
 database at FF with the functional constraints, and its DRC count the
 router's markers after its twelfth pass.

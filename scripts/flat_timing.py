@@ -30,10 +30,13 @@ def arguments():
     parser.add_argument("--top", required=True, help="folder of the top's outputs")
     parser.add_argument("--tile", required=True, help="folder of the tile's outputs")
     parser.add_argument("--propagation", required=True, help="folder of the propagation partition's outputs")
-    parser.add_argument("--layout", choices=["signoff", "orfs"], default="signoff",
+    parser.add_argument("--layout", choices=["signoff", "orfs", "handoff"], default="signoff",
                         help="signoff: layout/final.v and parasitics/CORNER.spef; "
-                             "orfs: results/6_final.v and results/6_final.spef")
+                             "orfs: results/6_final.v and results/6_final.spef; "
+                             "handoff: netlist/MODULE.v and spef/MODULE.CORNER.spef")
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"))
+    parser.add_argument("--standalone-sdc", action="store_true",
+                        help="the constraints are plain SDC as the timer wrote them, with numbers only")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--reports", required=True, help="folder for logs and path reports")
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
@@ -54,6 +57,7 @@ def run_session(options, mode, corner):
         "DBC_FLAT_MODE": mode,
         "DBC_FLAT_CORNER": corner,
         "DBC_FLAT_LAYOUT": options.layout,
+        "DBC_FLAT_STANDALONE": "1" if options.standalone_sdc else "0",
         "DBC_FLAT_PLATFORM": options.platform,
         "DBC_FLAT_CONSTRAINTS": os.path.abspath(options.constraints),
         "DBC_FLAT_REPORTS": os.path.abspath(options.reports),

@@ -34,8 +34,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 
 # The sign-off command keeps one extraction for each corner, and ORFS one
-# for the whole level.
-proc level_files {folder} {
+# for the whole level. The hand-off folder holds every level's files side by
+# side, named by module.
+proc level_files {folder module} {
   global layout corner
   switch $layout {
     signoff {
@@ -44,15 +45,18 @@ proc level_files {folder} {
     orfs {
       return [list [input $folder/results/6_final.v] [input $folder/results/6_final.spef]]
     }
+    handoff {
+      return [list [input $folder/netlist/$module.v] [input $folder/spef/$module.$corner.spef]]
+    }
     default {
-      fail "unknown layout $layout, expected signoff or orfs"
+      fail "unknown layout $layout, expected signoff, orfs or handoff"
     }
   }
 }
 
-lassign [level_files [setting DBC_FLAT_TOP]] top_netlist top_spef
-lassign [level_files [setting DBC_FLAT_TILE]] tile_netlist tile_spef
-lassign [level_files [setting DBC_FLAT_PROPAGATION]] propagation_netlist propagation_spef
+lassign [level_files [setting DBC_FLAT_TOP] dbc_top] top_netlist top_spef
+lassign [level_files [setting DBC_FLAT_TILE] dbc_tile] tile_netlist tile_spef
+lassign [level_files [setting DBC_FLAT_PROPAGATION] dbc_propagation] propagation_netlist propagation_spef
 set sdc [input $sdc_dir/dbc_top.$mode.sdc]
 
 set partitions {
@@ -139,16 +143,25 @@ proc read_parasitics {} {
 }
 
 set spefs [dict create dbc_tile $tile_spef dbc_propagation $propagation_spef]
-read_parasitics
 
-# The clocks are propagated through the built trees of every level, and the
-# port budgets refer to the registers' mean arrival with parasitics.
-set ::clock_tree_built 1
-read_sdc $sdc
+# A standalone SDC asks nothing of the timer, so it goes before the
+# parasitics, which are then read once. Read twice with no timing update
+# in between, the partitions' wire capacitance counts twice.
+if {[setting DBC_FLAT_STANDALONE]} {
+  read_sdc $sdc
+  read_parasitics
+} else {
+  read_parasitics
 
-# OpenSTA times a port load set after the parasitics only once they are
-# read again.
-read_parasitics
+  # The clocks are propagated through the built trees of every level, and
+  # the port budgets refer to the registers' mean arrival with parasitics.
+  set ::clock_tree_built 1
+  read_sdc $sdc
+
+  # OpenSTA times a port load set after the parasitics only once they are
+  # read again.
+  read_parasitics
+}
 
 # ----------------------------------------------------------------------------
 # Annotation by instance
