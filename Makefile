@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include scripts/checks_sim.mk
+include scripts/gatesim.mk
 include scripts/checks_timing.mk
 include scripts/handoff.mk
 
