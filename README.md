@@ -94,6 +94,8 @@ and Python 3 with NumPy.
 | `make abstract-LEVEL` | a partition's LEF and its Liberty views, each corner in a session of its own |
 | `make clock-report` | clock arrival at the top's partition pins plus their insertion delay |
 | `make checks-sim`, `make flat-timing`, `make slvt-share`, `make utilization` | the project's own checks (scan chains and shift, reset simulation, flat timing, targets), each with a `-bad` target |
+| `make handoff` | the delivery folder: merged GDS and its hierarchy check, partition LEF and Liberty with their pin check, BIST macro map checked against the interface specification, scan chain description, level netlists and SPEF, a standalone SDC per level and mode written by the timer, and flat timing from exactly those files; `make handoff-bad` shows each check failing on a bad input |
+| `make gatesim-bist` | the testbench's BIST run on the final netlists of all levels bound together (Verilator, no cell delays) |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks, with its wall time |
 | `make ci` | what `.ci/run` runs (exit 0 in 23 minutes on a clean clone with an empty HOME, in this pass) |
 
