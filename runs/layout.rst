@@ -419,3 +419,38 @@ repair on global-route parasitics, against the -538.1 ps that P9 read at the
 same stage without repair. E, with the wider channels and less hold left,
 was taken forward as run P11. The global route of E took 49 s, its repair
 of setup, slew and hold about 10 minutes.
+
+14 Repair before detailed routing and the tile P11
+=================================================
+
+From P11 on, every level repairs slew and capacitance after the tree
+(``repair_design`` ahead of the timing repair in the tree's hook), and the
+flow's global route repairs design and timing again on global-route
+parasitics, with last-gasp setup repair. The tile no longer uses the
+project's own global route with ``-allow_congestion``. The routed-database
+ECO is judged by ``flow/common/eco_judge.tcl``: the routed database and the
+ECO's result are each extracted and timed with the functional constraints
+in a session of their own, and the routed database is kept when setup or
+hold WNS gets worse by more than 1 ps or the slew or capacitance count
+grows. On P9's databases the judge read setup -564.5 ps, hold -105.9 ps,
+1,046 slew and 36 capacitance violations, the figures of sign-off S5.
+
+Scan enable is built as a tree after stitching (``scan_enable_tree.tcl``):
+the placer's buffers on ``scan_en`` are taken out and the loads are split at
+the median of their longer side into groups of at most 32 under a BUFx4,
+with BUFx12 branches of at most 8 above them. On the propagation partition
+that gave 256 leaves and 36 branches over 6,868 pins, and no enable over
+the slew limit at the placement estimate.
+
+The tile's run E went on as P11. Detailed routing ended after its twelfth
+pass with six shorts on M4 at the read-data pins 50 and 58 to 63 of slice
+2, at the east pin edge of that mirrored macro inside the band. The flow's
+final report read setup -7.6 ps (one endpoint) against P9's -564.5 ps.
+Extracted with the functional constraints, the routed tile read setup
+-2.4 ps at SS, hold -37.4 ps at FF and 108 slew violations. Most of those
+were input port nets, which the tree's hook of this run had marked
+do-not-touch to keep delay cells off the far tiles' frontier pins. That
+kept every repair off them, so the mark was dropped from the hook, the ECO
+releases it, and the pins' sharpness comes from the 320 ps slew limit that
+the partitions' timing views now carry on every data input. The ECO also
+routes the nets of the router's last markers again.
