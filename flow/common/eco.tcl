@@ -72,6 +72,37 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Input port buffers
+# Scan stitching after the placer's port buffering joined scan_in ports
+# straight to the first flop of their chains (port_buffers in the tile's
+# sign-off run S9). Each such input gets a buffer beside the port, ahead of
+# the hold repair, so that delay cells go behind it.
+set input_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+      || [regexp {clk} [$bterm getName]]} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name eco_input_buffer_$input_buffers -net_name eco_input_net_$input_buffers \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr input_buffers
+}
+utl::info FLW 983 "$input_buffers input ports buffered."
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
@@ -149,7 +180,13 @@ utl::info FLW 986 "$touched nets rerouted by the ECO."
 
 # Neighbours of new and resized cells
 # Their pins can lose every access point to the new cells (DRT-1231 on a
-# tile lane's scan enable), so their nets are routed again as well.
+# tile lane's scan enable), so their nets are routed again as well, unless
+# the level's settings turn this off.
+if {[info exists ::env(DBC_ECO_NEIGHBOURS)] && !$::env(DBC_ECO_NEIGHBOURS)} {
+  set bucket_skip 1
+} else {
+  set bucket_skip 0
+}
 set bucket 2000
 set buckets {}
 foreach inst [$block getInsts] {
@@ -162,7 +199,7 @@ foreach inst [$block getInsts] {
 set neighbours 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [dbc_footprint [$inst getMaster]]} {
+  if {$bucket_skip || ([dict exists $masters $name] && [dict get $masters $name] eq [dbc_footprint [$inst getMaster]])} {
     continue
   }
   lassign [$inst getLocation] x y
