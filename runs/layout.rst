@@ -454,3 +454,33 @@ kept every repair off them, so the mark was dropped from the hook, the ECO
 releases it, and the pins' sharpness comes from the 320 ps slew limit that
 the partitions' timing views now carry on every data input. The ECO also
 routes the nets of the router's last markers again.
+
+15 Propagation partition P11 and tile sign-off S9
+=================================================
+
+The propagation partition was laid out again as P11 at its die area goal
+(core 84.672 x 172.8 um, die 15,762 um2), with the frontier and status pins
+on M6 in the lowered band, the scan-enable tree, and the same repairs as
+the tile. Global routing ended with no overflow, and its repair left setup
+at +0.3 ps and hold at -80.1 ps on chain-input scan paths (the flow's
+constraints). Detailed routing took 97 minutes on three threads, the densest
+pin edges of the design, and ended with no violation after seven passes. The
+flow's final report read setup -25.5 ps (TNS -120.9 ps), against -48.8 ps
+for P10 before its ECO. The core aspect of 0.490 misses the 0.50 +/- 2% of
+the utilization check by the rounding of the width, which was cut to
+84.672 um to keep the die within its goal; 85.104 um would have met both.
+
+The tile's sign-off S9 on P11 (``runs/signoff/dbc_tile.txt``; S5 is kept as
+``dbc_tile_S5.txt``) passed 22 checks, setup at every mode and corner among
+them, and the die area goal (33,421 um2). Open: hold -65.7 ps at SS on
+``scan_in[7]`` into a chain-input flop's scan input, 96 slew pins at SS,
+``scan_in[3]`` to ``[7]`` without port buffers, the six markers of the
+router (two LVS shorts), and static IR of 2.33% on VDD against 1%, at a
+lane clock buffer just below the slice row. The port-net slews, the missing
+port buffers and the scan-input hold all come from the do-not-touch mark of
+this run's tree hook, which kept every repair off the input port nets, and
+the clock row of S5 no longer fails. The tile's first ECO on P11 read setup
+-217.2 ps on its extracted result after rerouting 1,231 neighbouring nets,
+and the judge kept the routed database. A second ECO, without the neighbour
+rerouting and with port buffers on the stitched scan inputs, was run on a
+copy.
