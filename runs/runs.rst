@@ -45,6 +45,7 @@ has been routed yet, so there is no DRC count.
    E      dbc_tile          2      5_1_grt     +0.3      0          -49.4 *   0         not routed  0.536   31,845 (204.8 x 155.5)
    F      dbc_tile          2      5_1_grt     +0.4      0          -72.6 *   0         not routed  0.54    31,845 (204.8 x 155.5)
    P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4     0         6           0.536   31,845 (204.8 x 155.5)
+   P11    dbc_propagation   2      6_final     -25.5     -120.9     -45.7     0         0           0.474   14,631 (84.7 x 172.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
