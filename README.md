@@ -10,71 +10,72 @@ top (`dbc_top`), four distance tiles (`dbc_tile`) and the propagation
 partition (`dbc_propagation`), with 41 SRAM macros behind memory BIST collars
 and full scan.
 
-<img src="runs/dbc_propagation_route.png" alt="dbc_propagation routed" width="220">
+<img src="runs/dbc_tile_route.png" alt="dbc_tile routed" width="600">
 
-*The propagation partition routed (run P6 with its ECO): the label SRAM at
-the middle of the north edge, the vector columns between the west and east
-chain pins.*
+*The tile routed (run P11) at 1.3:1 within its 33,500 um2 die area goal:
+eight slice SRAMs in four back-to-back pairs along the north edge, the row
+memory (half height) at the west end with its pins toward the west edge,
+and the chain, lanes and broadcast logic below the row.*
 
 <img src="runs/dbc_top_route.png" alt="dbc_top routed" width="800">
 
-*The top routed (run T4): the partition row above the south strip, with
+*The top routed (run T5): the partition row above the south strip, with
 each partition's scan pins on the south edge under it.*
 
-The design is **not signed off**. Every level has a routed database and a
-GDS and a full `signoff run` (records in `runs/signoff/`, misses in
-`signoff/pending`):
+The design is **not signed off**. Every level has a routed database, a GDS
+and a full `signoff run` (records in `runs/signoff/`, misses in
+`signoff/pending`). This pass took the tile to its specified outline, moved
+repair ahead of detailed routing on every level, and put the frontier and
+status pins on M6 in a band that now stands directly above the chain pins:
 
-- propagation partition, S4 on run P10E: SIGNOFF FAIL on scan-enable slew
-  (10 pins at 0.350 ns); setup -115.3 ps on 16 endpoints and mutants (25 of
-  30) open; 24 checks pass.
-- tile, S5 on run P9 (its ECO did not land): SIGNOFF FAIL on IR (1.11% and
-  1.26% against 1%), two LVS shorts from router markers and structure (two
-  unread inputs, listed with their reasons after S5 and passing in an
-  --only run); setup -564.5 ps, 1,046 slew pins, 35 router markers and
-  clock slew open; 20 checks pass.
-- top, S6 on run T3, then S7 on run T4 (the top laid out again with each
-  partition's scan pins under it and M7 straps twice as dense): SIGNOFF
-  FAIL with 24 checks passing; IR now passes (1.01% against 2%, 2.30% in
-  S6), and its one failure is the IR row of S6 left in the pending list
-  while it ran. Setup -33.7 ps, hold -35.7 ps at FF, 114 slew pins, clock
-  slew on two pins and port skew 52.6 ps are open, and levels follows the
-  partitions. A partial run S8 on T4 after its ECO (T4E) gave setup -1.1 ps
-  on 2 endpoints and hold -36.8 ps at FF on 10.
+- tile, S9 on run P11 (209.1 x 159.8 um, 33,421 um2): setup passes at
+  every mode and corner (S5 on P9: -564.5 ps), 22 checks pass; hold
+  -65.7 ps on one scan input, 96 slew pins, 6 router markers at one slice's
+  pin edge (2 LVS shorts) and static IR 2.33% on VDD are open.
+- propagation partition, S10 on run P11 (89.0 x 177.1 um, 15,762 um2):
+  LVS, DRC, IR, bench, gate-level simulation and equivalence pass; setup
+  -25.4 ps on 8 endpoints in the label store, -12.3 ps on 8 frontier output
+  ports against the new 25% budget, hold -77.8 ps on the scan inputs and 25
+  slew pins are open. The seed-index path of S4 (-115.3 ps) now meets
+  timing, and mutants reach 26 of 30.
+- top, run T5 on the P11 views: routed with no violation, setup +37.7 ps
+  at SS and hold -32.8 ps at FF in the functional mode on its extracted
+  parasitics; its sign-off is listed below when it has run.
 
-Flat timing across the three levels, on the sign-off outputs, fails:
-setup -562.2 ps at SS, mostly inside the tiles, and -514.4 ps on the
-frontier bits from the propagation partition to the far tiles. The RTL is
+The scan inputs' hold, the missing scan-input port buffers and most port
+slews of both partitions come from a do-not-touch mark on the input port
+nets in this pass's tree hook, since dropped. The routed-database ECO read
+setup about 220 ps worse than its input on the tile twice, and its judge
+kept the routed databases, so no partition carries an ECO. The RTL is
 frozen (Donnerpass-DBC specification, section 13.1).
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
-`runs/own_checks.rst` and `runs/signoff/`. S4 (propagation), S5 (tile), S6
-and S7 (top) are full `signoff run ... --record` runs; S8 is a run of the
-layout and timing checks alone.
+`runs/own_checks.rst` and `runs/signoff/`. S9 (tile, run P11) and S10
+(propagation, run P11) are full `signoff run ... --record` runs of this
+pass; the top's figures are those of run T5 until its sign-off S11 is
+recorded. Earlier runs (S4 to S8) are kept in `runs/signoff/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | propagation -115.3 ps on 16 endpoints; tile -564.5 ps on 813; top -33.7 ps on 37 (S7), -1.1 ps on 2 after its ECO (S8) | S4, S5, S7, S8 |
-| Hold | no violation | propagation passes; tile -105.9 ps at FF; top -35.7 ps at FF on 97 (S7), -36.8 ps on 10 after its ECO (S8), worst from scan_in[1] into the west far tile | S4, S5, S7, S8 |
-| Flat timing | setup and hold met across levels | setup -562.2 ps at SS, hold -109.3 ps at FF (func); shift setup +47.2 ps, hold -90.1 ps | `runs/own_checks.rst`, `runs/flat_timing_s7.txt` |
-| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S7 |
+| Core clock, setup at SS | 1.0 GHz | tile passes; propagation -25.4 ps on 8 endpoints (label store) and -12.3 ps on 8 frontier outputs; top +37.7 ps (T5, extracted, functional constraints) | S9, S10, T5 |
+| Hold | no violation | tile -65.7 ps at SS on one scan input; propagation -77.8 ps at SS on 8 scan inputs; top -32.8 ps at FF (T5) | S9, S10, T5 |
+| Flat timing | setup and hold met across levels | not rerun on this pass's outputs; on the S7 outputs setup -562.2 ps at SS, hold -109.3 ps at FF | `runs/flat_timing_s7.txt` |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S9 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
-| BIST run | within 16,000 core cycles | 10,283 cycles, no fail | bench `+test=bist` |
-| Coverage | 90% of lines and branches | tile 99.5/99.2%, propagation 99.4/99.3%, top 99.3/98.0% | `runs/mutants.rst` |
-| Mutants | 26 of 30 and 14 of 20 | tile 27/30, propagation 25/30 (open), top passes | `runs/mutants.rst`, S4, S5, S7 |
-| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on every level's final database | `runs/scan.rst` |
-| Static IR drop | 1% in a partition, 2% at the top | propagation passes; tile 1.11% VDD, 1.26% VSS (miss); top passes in S7 (2.30% in S6) | S4, S5, S6, S7 |
-| DRC and LVS | no error beyond a stock block's | propagation and top pass both; tile passes DRC, LVS fails on 2 shorts | S4, S5, S7 |
-| SLVT share | at most 32% of cells | tile 14.5%, propagation 12.4%, top 17.1%, engine 14.3% | `runs/own_checks_final.txt` |
-| Outlines | tiles 1.3:1 at 54%, propagation 1:2 at 46% | tile 1.58:1 at 52% (miss), propagation 0.50 at 45.3% | `runs/own_checks_final.txt` |
-| Placed cells | about 118,000 | 232,149 cells with a function in all instances (final databases) | `runs/own_checks_final.txt` |
+| BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
+| Coverage | 90% of lines and branches | tile 99.5/99.2% by its own bench alone | S9 |
+| Mutants | 26 of 30 and 14 of 20 | tile 27/30, propagation 26/30 (83.3% by its own bench alone), top 26/30 | `runs/mutants.rst`, S9, S10 |
+| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passed on every level's S7-era final database | `runs/scan.rst` |
+| Static IR drop | 1% in a partition, 2% at the top | tile 2.33% VDD, 1.03% VSS (miss); propagation passes | S9, S10 |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, LVS fails on 2 shorts | S9, S10 |
+| SLVT share | at most 32% of cells | tile 14.5%, propagation 12.4%, top 17.1%, engine 14.3% (databases of the previous pass, not rerun) | `runs/own_checks_final.txt` |
+| Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2 (pass); propagation core 0.490 at 47.4%, 15,762 um2 (aspect miss by the width's rounding) | `scripts/utilization.py` on P11, S9, S10 |
+| Placed cells | about 118,000 | 232,149 cells with a function in all instances of the previous pass; the specification gives the reason (section 5.1) | `runs/own_checks_final.txt` |
 
-Core and die areas: tile core 229.0 x 144.7 um (33,135 um2; abstract
-233.3 x 149.0 um), propagation core 86.4 x 172.8 um (14,930 um2; abstract
-90.7 x 177.1 um), top core 1,086.0 x 226.8 um (246,316 um2), die 1,090.4 x
-231.1 um (252,006 um2).
+Die areas: tile 209.088 x 159.84 um (33,421 um2), propagation 88.992 x
+177.12 um (15,762 um2).
 
 ## Required tools
 
@@ -104,40 +105,43 @@ Flow stages are redone when the content of their inputs changes
 
 ## What is closed and open
 
-Closed:
-- Scan chains stitched by placement in each partition and clock domain; the
-  project's chain trace and shift simulation pass on the final databases of
-  all three levels, with the generated chain description.
-- Four-state reset simulation, SLVT share, utilization and channel checks,
-  and flat timing as project scripts, each seen failing on a bad input.
-- Clock trees: gated branches balanced to the free registers in each
-  partition; at the top a trunk balance step that put the partitions' and
-  the top's register arrivals within 15.9 ps at SS on run T4.
-- Routing and GDS of every level; `signoff run` in full on every level.
-- Coverage in CI; RTL freeze declared (specification, section 13.1).
+Closed in this pass:
+- Tile at the specified 1.3:1 outline within its die area goal. Three
+  places for the row memory below the slice row (runs A to C) blocked the
+  chain corridor; with the row memory back in the row and the M6 band
+  lowered directly above compressed chain pins, global routing needs no
+  overflow allowance (run E, `runs/layout.rst`, sections 13 and 14).
+- Repair of slew, capacitance, setup and hold after the tree and on
+  global-route parasitics on every level. The tile's setup went from
+  -564.5 ps (S5) to passing (S9).
+- The propagation partition's seed-index path (-115.3 ps in S4) meets
+  timing; its mutants reach 26 of 30.
+- A scan-enable tree built after stitching in both partitions.
+- Frontier and status pins on M6 in the band on both partitions, port
+  budgets of 25/50/25% from the segments measured in flat timing
+  (`runs/frontier_path.rst`), and a 320 ps slew limit on every data input
+  of the partitions' timing views.
+- An ECO judge that keeps the routed database when the ECO's extracted
+  timing is worse.
+- Hand-off scripts (`make handoff`, `make gatesim-bist`), each with a bad
+  input seen failing.
 
 Open (each with its figure in `signoff/pending`):
-- Tile: setup -564.5 ps and 1,046 slew pins in the slice lanes and
-  collars, 35 router markers (2 LVS shorts), IR 1.26%, clock slew on two
-  pins, and an outline of 1.58:1 at 52% against 1.3:1 at 54%. Its ECO
-  repairs slew and setup in the resizer's estimate, but the slice channels
-  leave no room to route the repair (1,430 violations, run P9E). The tile
-  needs a floorplan with wider slice channels at the specified outline.
-- Propagation partition: setup -115.3 ps on 16 endpoints after its ECO,
-  scan-enable slew on 10 pins, mutants 25 of 30 against 85%.
-- Top: setup and hold on scan_in ports into partition scan inputs, slew on
-  the top's repeaters, clock slew on two broadcast registers and core-clock
-  port skew 51.9 to 52.6 ps against 50 ps (S7, S8). Its ECO (T4E) was only
-  signed off in part.
-- Flat timing: the frontier bits from the propagation partition to the far
-  tiles miss by 514 ps (S7 outputs), which the partitions' Liberty views do not show at
-  the top.
-- `make signoff` was not run end to end. From this pass's stage logs it
-  would take about seven and a half hours on this machine: about 130
-  minutes for the partitions side by side with their ECOs, 110 for the top
-  with its ECO, 25 for the flow reports, 106 for the three sign-off runs
-  (14, 27 and 65 minutes) and about 75 for the project's own checks. This
-  is an estimate, not a measurement.
+- Scan-input hold, scan-input port buffers and input port slews in both
+  partitions, from the do-not-touch mark of this pass's tree hook (dropped
+  since, not yet rebuilt).
+- Tile: six router markers at one slice's read-data pin edge (two LVS
+  shorts) and static IR of 2.33% on VDD, the grid not yet revisited for the
+  1.3:1 outline.
+- Propagation: setup -25.4 ps in the label store and -12.3 ps on frontier
+  outputs, 25 slew pins in the merge.
+- The ECO on the routed database read setup about 220 ps worse than its
+  input on the tile, with and without rerouting the neighbouring nets, and
+  the cause is not yet found.
+- Top: sign-off of T5 and its ECO, flat timing on this pass's outputs, and
+  the top's clock skew and hold misses of S7 to be read again on T5.
+- `make signoff` and `make handoff` were not run end to end from a clean
+  checkout, and no release has been made.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
