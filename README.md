@@ -28,12 +28,16 @@ and a full `signoff run` (records in `runs/signoff/`, misses in
 repair ahead of detailed routing on every level, and put the frontier and
 status pins on M6 in a band that now stands directly above the chain pins:
 
-- tile, S9 on run P11 (209.1 x 159.8 um, 33,421 um2): setup passes at
-  every mode and corner (S5 on P9: -564.5 ps), 22 checks pass; hold
+- tile, S9 on run P11 (209.1 x 159.8 um, 33,421 um2): SIGNOFF FAIL only
+  on its stale clock row (since removed), 22 checks pass, setup at every
+  mode and corner among them (S5 on P9: -564.5 ps), and the die area goal;
+  hold
   -65.7 ps on one scan input, 96 slew pins, 6 router markers at one slice's
   pin edge (2 LVS shorts) and static IR 2.33% on VDD are open.
 - propagation partition, S10 on run P11 (89.0 x 177.1 um, 15,762 um2):
-  LVS, DRC, IR, bench, gate-level simulation and equivalence pass; setup
+  SIGNOFF OPEN, 26 checks pass (LVS, DRC, IR, die area goal, bench,
+  gate-level simulation, equivalence and mutants among them), and what
+  fails stands in the pending list: setup
   -25.4 ps on 8 endpoints in the label store, -12.3 ps on 8 frontier output
   ports against the new 25% budget, hold -77.8 ps on the scan inputs and 25
   slew pins are open. The seed-index path of S4 (-115.3 ps) now meets
