@@ -121,8 +121,13 @@ if {$corner eq "slow"} {
   if {![regexp $pattern $text -> head left bottom right top tail]} {
     utl::error FLW 960 "No M6 obstruction in $lef_file."
   }
-  set rects [format "%s%s %s %s %.3f ;\n     RECT  %s %.3f %s %s%s" $head $left $bottom $right \
-    $band_low $left $band_high $right $top $tail]
+  # The partition routes its own M6 pins in the band's end strips, so those
+  # stay blocked for the top (S11: 12 LVS shorts between the top's frontier
+  # nets and partition nets there).
+  set edge $::env(DBC_BAND_EDGE)
+  set rects [format "%s%s %s %s %.3f ;\n     RECT  %s %.3f %s %s ;\n     RECT  %s %.3f %.3f %.3f ;\n     RECT  %.3f %.3f %s %.3f%s" \
+    $head $left $bottom $right $band_low $left $band_high $right $top \
+    $left $band_low [expr {$left + $edge}] $band_high [expr {$right - $edge}] $band_low $right $band_high $tail]
   regsub $pattern $text $rects text
   set handle [open $lef_file w]
   puts -nonewline $handle $pins$text
