@@ -295,6 +295,30 @@ the one into the east near tile from -39.2 ps to -61.4 ps (``scan_in[20]``);
 the frontier bits to the far tiles (-514.4 ps east, -380.0 ps west) and the
 broadcast hold into the tiles remain.
 
+Flat timing was run again on copies of the sign-off outputs of tile S9,
+propagation S10 and top S11 (all three on this pass's runs P11 and T5,
+``runs/flat_timing_s11.txt``). It still fails, by much less:
+
+.. table:: Flat timing on the outputs of S9, S10 and S11
+
+   =====  ======================  ======================  ======================
+   Mode   Setup at SS (ps)        Hold at SS (ps)         Hold at FF (ps)
+   =====  ======================  ======================  ======================
+   func   -102.2 (-562.2 on S7)   -41.6 (-79.5 on S7)     -36.0 (-109.3 on S7)
+   shift  +103.7 (+47.2 on S7)    -41.6                   -36.0 (-90.1 on S7)
+   bist   -102.2                  -41.6                   -36.0
+   =====  ======================  ======================  ======================
+
+The worst setup path is now the top's own input ``s_axis_tdata[20]`` into
+``u_frame_control/load_data[20]``. The frontier bits to the far tiles no
+longer show among the worst boundary paths: the worst hold through the
+propagation partition is a frontier path at +36.8 ps, and no frontier
+path is among the setup misses. The boundary misses left are scan inputs
+into the partitions' first chain flops (-76.1 ps into the propagation
+partition at SS, in func mode as well, since the scan data input is timed
+there), the partition reset into the east far tile (hold -41.6 ps) and the
+broadcast data into the near tiles (hold -21.7 ps).
+
 6 Bad inputs
 ============
 
