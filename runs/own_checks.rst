@@ -313,7 +313,9 @@ The worst setup path is now the top's own input ``s_axis_tdata[20]`` into
 ``u_frame_control/load_data[20]``. The frontier bits to the far tiles no
 longer show among the worst boundary paths: the worst hold through the
 propagation partition is a frontier path at +36.8 ps, and no frontier
-path is among the setup misses. The boundary misses left are scan inputs
+path is among the setup misses: the boundary report's frontier path
+(``frontier_bits[1003]`` into the east far tile's ``incoming_bits[235]``)
+meets setup by +50.8 ps, against -514.4 ps on S7. The boundary misses left are scan inputs
 into the partitions' first chain flops (-76.1 ps into the propagation
 partition at SS, in func mode as well, since the scan data input is timed
 there), the partition reset into the east far tile (hold -41.6 ps) and the
