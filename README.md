@@ -42,9 +42,16 @@ status pins on M6 in a band that now stands directly above the chain pins:
   ports against the new 25% budget, hold -77.8 ps on the scan inputs and 25
   slew pins are open. The seed-index path of S4 (-115.3 ps) now meets
   timing, and mutants reach 26 of 30.
-- top, run T5 on the P11 views: routed with no violation, setup +37.7 ps
-  at SS and hold -32.8 ps at FF in the functional mode on its extracted
-  parasitics; its sign-off is listed below when it has run.
+- top, S11 on run T5 (on the P11 views, without its ECO, whose run was
+  stopped for time): setup passes, port skew passes, IR, DRC-free routing,
+  bench and gate-level simulation pass; hold -33.1 ps at FF on scan inputs
+  into the partitions, 177 slew pins, four scan outputs without port
+  buffers, clock slew 68.6 ps on one pin, and 12 LVS shorts between the
+  top's frontier nets and partition nets in the band's end strips, which
+  the partitions' LEF left open (now blocked, not yet rebuilt).
+- flat timing on the outputs of S9, S10 and S11: setup -102.2 ps at SS
+  (from -562.2 ps), hold -36.0 ps at FF (from -109.3 ps); the frontier
+  path to the east far tile meets setup by +50.8 ps (from -514.4 ps).
 
 The scan inputs' hold, the missing scan-input port buffers and most port
 slews of both partitions come from a do-not-touch mark on the input port
@@ -58,14 +65,13 @@ frozen (Donnerpass-DBC specification, section 13.1).
 Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
 `runs/own_checks.rst` and `runs/signoff/`. S9 (tile, run P11) and S10
 (propagation, run P11) are full `signoff run ... --record` runs of this
-pass; the top's figures are those of run T5 until its sign-off S11 is
-recorded. Earlier runs (S4 to S8) are kept in `runs/signoff/`.
+pass, and S11 (top, run T5) the top's. Earlier runs (S4 to S8) are kept in `runs/signoff/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile passes; propagation -25.4 ps on 8 endpoints (label store) and -12.3 ps on 8 frontier outputs; top +37.7 ps (T5, extracted, functional constraints) | S9, S10, T5 |
-| Hold | no violation | tile -65.7 ps at SS on one scan input; propagation -77.8 ps at SS on 8 scan inputs; top -32.8 ps at FF (T5) | S9, S10, T5 |
-| Flat timing | setup and hold met across levels | not rerun on this pass's outputs; on the S7 outputs setup -562.2 ps at SS, hold -109.3 ps at FF | `runs/flat_timing_s7.txt` |
+| Core clock, setup at SS | 1.0 GHz | tile passes; propagation -25.4 ps on 8 endpoints (label store) and -12.3 ps on 8 frontier outputs; top passes | S9, S10, S11 |
+| Hold | no violation | tile -65.7 ps at SS on one scan input; propagation -77.8 ps at SS on 8 scan inputs; top -33.1 ps at FF on scan inputs into the partitions | S9, S10, S11 |
+| Flat timing | setup and hold met across levels | setup -102.2 ps at SS, hold -41.6 ps at SS and -36.0 ps at FF (func); shift setup +103.7 ps | `runs/flat_timing_s11.txt` |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S9 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
@@ -142,8 +148,9 @@ Open (each with its figure in `signoff/pending`):
 - The ECO on the routed database read setup about 220 ps worse than its
   input on the tile, with and without rerouting the neighbouring nets, and
   the cause is not yet found.
-- Top: sign-off of T5 and its ECO, flat timing on this pass's outputs, and
-  the top's clock skew and hold misses of S7 to be read again on T5.
+- Top: the ECO of T5, a layout on the corrected partition LEF (band end
+  strips), hold on scan inputs, slew pins and one clock slew pin.
+- Flat timing: setup -102.2 ps and hold -36.0 ps at FF.
 - `make signoff` and `make handoff` were not run end to end from a clean
   checkout, and no release has been made.
 
