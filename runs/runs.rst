@@ -46,6 +46,7 @@ has been routed yet, so there is no DRC count.
    F      dbc_tile          2      5_1_grt     +0.4      0          -72.6 *   0         not routed  0.54    31,845 (204.8 x 155.5)
    P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4     0         6           0.536   31,845 (204.8 x 155.5)
    P11    dbc_propagation   2      6_final     -25.5     -120.9     -45.7     0         0           0.474   14,631 (84.7 x 172.8)
+   T5     dbc_top           2      6_final     +37.7     0          -32.8     0         0           n/a     224,223 (987.6 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -93,7 +94,11 @@ the repair's own figures after global routing, with the flow's constraints
 (scan_en free). P11 is run E taken to GDS; its
 setup is the flow's final report, its hold the ECO's reading of the routed
 database at FF with the functional constraints, and its DRC count the
-router's markers after its twelfth pass.
+router's markers after its twelfth pass. T5 is the top on the P11 views;
+its setup and hold are the ECO step's reading of the routed database with
+the functional constraints (setup at SS, hold at FF), and its ECO was
+stopped for time. Sign-off runs S9 (tile), S10 (propagation) and S11 (top)
+judged P11, P11 and T5.
 ``layout.rst`` records P5 to P11, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
