@@ -484,3 +484,27 @@ the clock row of S5 no longer fails. The tile's first ECO on P11 read setup
 and the judge kept the routed database. A second ECO, without the neighbour
 rerouting and with port buffers on the stitched scan inputs, was run on a
 copy.
+
+16 Top T5 on the P11 views and sign-off S11
+===========================================
+
+The top was laid out again on the tile's and the propagation partition's
+P11 views (the propagation views written from its routed database, since
+its ECO was not kept), with leaf clusters of at most 10 sinks within 15 um.
+Its die shrank to 991.9 x 231.1 um with the smaller partitions. Detailed
+routing on eight threads ended with no violation. The ECO step's reading of
+the routed top with the functional constraints was setup +37.7 ps at SS,
+hold -32.8 ps at FF and 177 slew pins. The ECO itself rerouted 2,273 nets,
+its router stood at 12,315 violations after the first pass, and it was
+stopped so that the sign-off could run.
+
+S11 (``runs/signoff/dbc_top.txt``; S7 is kept as ``dbc_top_S7.txt``) found
+setup and the core-clock port skew passing, and hold at FF -33.1 ps on 156
+scan-input paths into the partitions' scan inputs, 177 slew pins (worst a
+placement buffer at 0.960 ns), ``scan_out[40]`` to ``[43]`` without port
+buffers and clock slew of 68.6 ps on one broadcast register. Its LVS found
+12 shorts between the top's frontier nets and partition nets. The
+partitions now route their own M6 frontier pins inside the band's 1 um end
+strips, which their LEF still left open to the top, so the top's nets ran
+over partition wires there. The abstract now blocks those strips, and the
+top has not been laid out on the corrected views.
