@@ -43,8 +43,8 @@ status pins on M6 in a band that now stands directly above the chain pins:
   slew pins are open. The seed-index path of S4 (-115.3 ps) now meets
   timing, and mutants reach 26 of 30.
 - top, S11 on run T5 (on the P11 views, without its ECO, whose run was
-  stopped for time): setup passes, port skew passes, IR, DRC-free routing,
-  bench and gate-level simulation pass; hold -33.1 ps at FF on scan inputs
+  stopped for time): SIGNOFF FAIL on LVS, 24 checks pass (setup, port
+  skew, DRC, IR, routing, bench and gate-level simulation among them); hold -33.1 ps at FF on scan inputs
   into the partitions, 177 slew pins, four scan outputs without port
   buffers, clock slew 68.6 ps on one pin, and 12 LVS shorts between the
   top's frontier nets and partition nets in the band's end strips, which
@@ -108,7 +108,7 @@ and Python 3 with NumPy.
 | `make handoff` | the delivery folder: merged GDS and its hierarchy check, partition LEF and Liberty with their pin check, BIST macro map checked against the interface specification, scan chain description, level netlists and SPEF, a standalone SDC per level and mode written by the timer, and flat timing from exactly those files; `make handoff-bad` shows each check failing on a bad input |
 | `make gatesim-bist` | the testbench's BIST run on the final netlists of all levels bound together (Verilator, no cell delays) |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks, with its wall time |
-| `make ci` | what `.ci/run` runs (exit 0 in 23 minutes on a clean clone with an empty HOME, in this pass) |
+| `make ci` | what `.ci/run` runs (exit 0 in about 33 minutes on a clean clone with an empty HOME, beside a top sign-off run, in this pass) |
 
 Flow stages are redone when the content of their inputs changes
 (`scripts/stage_stamp.py`), not their dates.
