@@ -80,9 +80,9 @@ pass, and S11 (top, run T5) the top's. Earlier runs (S4 to S8) are kept in `runs
 | Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passed on every level's S7-era final database | `runs/scan.rst` |
 | Static IR drop | 1% in a partition, 2% at the top | tile 2.33% VDD, 1.03% VSS (miss); propagation passes | S9, S10 |
 | DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, LVS fails on 2 shorts | S9, S10 |
-| SLVT share | at most 32% of cells | tile 14.5%, propagation 12.4%, top 17.1%, engine 14.3% (databases of the previous pass, not rerun) | `runs/own_checks_final.txt` |
+| SLVT share | at most 32% of cells | tile 14.6%, propagation 12.3%, top 15.8%, engine 14.2% of 234,045 cells | `runs/slvt_share_p11.txt` (P11, T5) |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2 (pass); propagation core 0.490 at 47.4%, 15,762 um2 (aspect miss by the width's rounding) | `scripts/utilization.py` on P11, S9, S10 |
-| Placed cells | about 118,000 | 232,149 cells with a function in all instances of the previous pass; the specification gives the reason (section 5.1) | `runs/own_checks_final.txt` |
+| Placed cells | about 118,000 | 234,045 cells with a function in all instances (P11, T5); the specification gives the reason (section 5.1) | `runs/slvt_share_p11.txt` |
 
 Die areas: tile 209.088 x 159.84 um (33,421 um2), propagation 88.992 x
 177.12 um (15,762 um2).
