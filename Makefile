@@ -82,11 +82,24 @@ ci: bench early check-floorplan-gpl
 # ----------------------------------------------------------------------------
 
 # Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks. The partitions build side by side.
+# project's own checks. The partitions build side by side, and each
+# partition's sign-off runs while the top is laid out on its views. Every
+# sign-off and check runs whatever the verdict of another; the target fails
+# if any of them fails, and prints each level's verdict and the wall time.
+.PHONY: $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%: report-%
+	mkdir -p $(DBC_BUILD)/verdicts
+	$(SIGNOFF) run signoff/$*.toml > $(DBC_BUILD)/verdicts/$*.log 2>&1; \
+	  echo $$? > $(DBC_BUILD)/verdicts/$*.status; tail -1 $(DBC_BUILD)/verdicts/$*.log
+
 signoff:
-	@start=$$(date +%s); \
-	$(MAKE) -j2 eco-dbc_tile eco-dbc_propagation && \
-	$(MAKE) eco-dbc_top report-dbc_tile report-dbc_propagation report-dbc_top && \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done && \
-	$(MAKE) checks-sim flat-timing slvt-share utilization && \
-	echo "make signoff: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); status=0; rm -rf $(DBC_BUILD)/verdicts; \
+	$(MAKE) -j3 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -k checks-sim flat-timing slvt-share utilization || status=1; \
+	for level in $(LEVELS); do \
+	  if [ -s $(DBC_BUILD)/verdicts/$$level.status ]; then \
+	    echo "$$level: $$(tail -1 $(DBC_BUILD)/verdicts/$$level.log)"; \
+	    tail -1 $(DBC_BUILD)/verdicts/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  else echo "$$level: no sign-off run"; status=1; fi; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status

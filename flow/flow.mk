@@ -8,6 +8,13 @@ FLOW_HOME     ?= /opt/orfs/flow
 OPENROAD_EXE  ?= openroad
 PYTHON_EXE    ?= python3
 NUM_CORES     ?= 4
+# A level's own thread count, so that the partitions, built side by side,
+# share the machine's 15 cores in a fixed way (the tile's detailed route
+# took about 35 minutes on eight threads, the propagation partition's 97
+# on three)
+NUM_CORES_dbc_tile          ?= 7
+NUM_CORES_dbc_propagation   ?= 8
+NUM_CORES_dbc_top           ?= 8
 export QT_QPA_PLATFORM = offscreen
 DBC_LEVELS    := dbc_tile dbc_propagation dbc_top
 
@@ -19,8 +26,9 @@ DBC_ABSTRACT_STAGE ?= 6_final
 # line. DFFHQx4 has no scan twin.
 DBC_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# ORFS on one level, with every output under build/LEVEL
-dbc_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS on one level, one stage at a time even under make -j, with every
+# output under build/LEVEL
+dbc_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DBC_ROOT=$(DBC_ROOT) DBC_BUILD=$(DBC_BUILD) \
   DESIGN_CONFIG=$(DBC_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(DBC_BUILD)/$(1) \
@@ -28,7 +36,7 @@ dbc_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(DBC_BUILD)/$(1)/logs \
   REPORTS_DIR=$(DBC_BUILD)/$(1)/reports \
   OBJECTS_DIR=$(DBC_BUILD)/$(1)/objects \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) \
   SET_RC_TCL=$(DBC_ROOT)/flow/common/set_rc.tcl \
   DONT_USE_CELLS='$(DBC_DONT_USE)'
 
@@ -91,7 +99,9 @@ final-$(1):
 
 # The ECO repairs the routed database and writes the fill stage again, from
 # which the flow's final report and GDS are redone.
-eco-$(1): final-$(1) $(DBC_BUILD)/$(1)/logs/6_eco.log
+# The ECO's log is made only after the final stage, also under make -j.
+eco-$(1): final-$(1)
+	$(MAKE) --no-print-directory $(DBC_BUILD)/$(1)/logs/6_eco.log
 
 $(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb $(DBC_ROOT)/flow/common/eco.tcl \
   $(DBC_ROOT)/flow/common/eco_extract.tcl $(DBC_ROOT)/flow/common/eco_judge.tcl $(DBC_ROOT)/flow/common/eco_figures.tcl

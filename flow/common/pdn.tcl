@@ -21,9 +21,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grid
-# M5 straps cross the macros' M4 supply pins.
+# M5 straps cross the macros' M4 supply pins. The halo (left, bottom, right,
+# top) also cuts the cell grid's M5 straps short of the macros: with 1 um
+# below the tile's slice row, the last rail under each macro pair had no via
+# to M5 over 33 um and read 2.33% of static drop (sign-off S9, run P11), so
+# a level can set its own.
+if {[info exists ::env(DBC_MACRO_GRID_HALO)]} {
+  set macro_halo $::env(DBC_MACRO_GRID_HALO)
+} else {
+  set macro_halo {1.0 1.0 1.0 1.0}
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x128 fakeram_256x64} -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

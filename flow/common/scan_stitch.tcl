@@ -78,6 +78,20 @@ if {$unclocked > 0} {
 set scan_enable [$block findNet scan_en]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+
+# A cell placed at the centre of a port's pin, inside the core
+proc dbc_place_at_port {inst bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 
 dict for {clock bits} $::env(DBC_SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
@@ -140,11 +154,21 @@ dict for {clock bits} $::env(DBC_SCAN_CHAINS) {
     }
 
     # Stitch
-    lassign [dbc_port_net "scan_in\[$bit\]"] in_bterm source
-    if {$source eq "NULL"} {
-      set source [odb::dbNet_create $block "scan_in_$bit"]
-      $in_bterm connect $source
+    # The flow buffers the ports before placement, when scan_in is still
+    # unread, so each scan input gets its port buffer here, beside the port:
+    # without it the first flop's scan input hung on the port net, out of
+    # reach of the hold repair's delay cells (sign-offs S9 and S10: no port
+    # buffer on scan_in, hold -65.7 ps and -77.8 ps there).
+    lassign [dbc_port_net "scan_in\[$bit\]"] in_bterm port_net
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in_$bit"]
+      $in_bterm connect $port_net
     }
+    set source [odb::dbNet_create $block "scan_in_buffered_$bit"]
+    set in_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$bit"]
+    [$in_buffer findITerm A] connect $port_net
+    [$in_buffer findITerm Y] connect $source
+    dbc_place_at_port $in_buffer $in_bterm
     foreach entry $order {
       set inst [lindex $entry 3]
       set scan_input [$inst findITerm SI]
@@ -180,10 +204,21 @@ dict for {clock bits} $::env(DBC_SCAN_CHAINS) {
       set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
       [$driver findITerm A] connect $source
     }
-    [$driver findITerm Y] connect $sink
     lassign [[lindex $order end 3] getLocation] last_x last_y
     $driver setLocation $last_x $last_y
     $driver setPlacementStatus PLACED
+    if {$::env(DESIGN_NAME) eq "dbc_top"} {
+      # The gate stands by the last flop; a buffer beside the port drives
+      # the port (sign-off S11: scan_out 40 to 43 had no port buffer).
+      set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
+      [$driver findITerm Y] connect $gated
+      set out_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$bit"]
+      [$out_buffer findITerm A] connect $gated
+      [$out_buffer findITerm Y] connect $sink
+      dbc_place_at_port $out_buffer $out_bterm
+    } else {
+      [$driver findITerm Y] connect $sink
+    }
     utl::info FLW 995 "Chain $bit on $clock: [llength $order] flops."
   }
 }

@@ -20,8 +20,9 @@ export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) 
 export DBC_PLACE_GROWTH       = 1.17
 export DBC_UTILIZATION        = 0.46
 export DBC_ASPECT             = 0.5
-# 1:2 within the die area goal: 88.992 x 177.12 um, 15,762 um2
-export DBC_CORE_SIZE          = 84.672 172.8
+# 1:2 within the die area goal: 89.424 x 177.12 um, 15,839 um2. A core
+# of 84.672 um (run P11) gave an aspect of 0.490, just outside 0.50 +/- 2%.
+export DBC_CORE_SIZE          = 85.104 172.8
 export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_propagation/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_propagation/macros.tcl
 

@@ -27,6 +27,11 @@ export DBC_PAIR_GAP          ?= 0
 export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_tile/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_tile/macros.tcl
 
+# No power-grid halo below the macros, so that the cell grid's M5 straps
+# reach the last rail under the slice row (sign-off S9: 2.33% static drop
+# on that rail under the pair of slices 1 and 2)
+export DBC_MACRO_GRID_HALO    = 1.0 0.0 1.0 1.0
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -48,6 +48,12 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.50
 
+# Slew is repaired to 30% below the limit. Long top nets on M3 and M4 (one of
+# 260 um, 8.0 kohm and 69 fF in run T5) read up to 0.96 ns at sign-off S11
+# after the flow's repair had left them.
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
+
 # ============================================================================
 # Clock tree
 # ============================================================================
