@@ -6,20 +6,22 @@
 Donnerpass-DBC integration notes
 =================================
 
-The engine is assembled from five hardened partitions in one row above the
-top strip: four instances of ``dbc_tile`` and one of ``dbc_propagation``.
-Every signal that crosses a partition edge leaves a flop and enters a flop,
-with no combinational path and no ready signal across a level, so each
-boundary path is one register-to-register path on ``core_clk``. The top is
-signed off with the partitions as hardened macros timed by their own views.
-The budgets below make the two levels and the top-level net fit one period,
-and the flat timing across all levels confirms the sum.
+1 Design
+========
 
-1 Partitions
-============
+Donnerpass-DBC is the DBSCAN clustering engine of an automotive imaging radar
+SoC. It takes frames of up to 1,024 detections on a 64-bit AXI4-Stream, sends
+one 16-bit cluster label per detection on a 32-bit AXI4-Stream and is
+configured over AHB-Lite. It is implemented in ASAP7 for 1.0 GHz at SS and
+holds 41 SRAM macros, each behind a memory BIST collar.
 
-The partitions are placed from west to east as listed below. The west pair
-is mirrored, so every tile has its near edge toward ``u_propagation``.
+The top (``dbc_top``) holds the ports, the register file, the BIST controller
+and the detection list in four 256x64 SRAMs, in a strip 49.68 um high along
+the south edge of a die of 991.872 x 231.12 um (run T5). Above the strip
+stand five hardened partitions in one row, listed below from west to east.
+The west pair is mirrored, so every tile has its near edge toward
+``u_propagation``. The top is signed off with the partitions as hard macros
+timed by their own views, and flat timing across all levels checks the sum.
 
 .. table:: Partitions in the row
 
@@ -33,12 +35,35 @@ is mirrored, so every tile has its near edge toward ``u_propagation``.
    ``u_tile_east_far``     ``dbc_tile``         209 x 160     tile 3, chain 1
    ======================  ===================  ============  ================
 
-The outlines are the die sizes within the die area goals of the locked
-limits (33,500 um2 for a tile at 1.3:1, 15,900 um2 for the propagation
-partition at 1:2). Channels between partitions are at most 12 um wide.
+The channels between the partitions and at both ends of the row are
+10.368 um wide, and only the top's repeaters are placed in them. Every signal
+that crosses a partition edge leaves a flop and enters a flop, with no ready
+signal across a level, so each boundary path is one register-to-register
+path on ``core_clk``.
 
-2 Boundary timing
-=================
+2 Clocks and boundary timing
+============================
+
+The two clocks below are asynchronous to each other.
+
+.. table:: Clocks
+
+   ==============  ======  =====  ====  ==================================================
+   Port            Period  Setup  Hold  Clocks
+   ==============  ======  =====  ====  ==================================================
+   ``core_clk``    1.0 ns  30 ps  8 ps  detection and label streams, BIST ports, scan
+                                        chains 0 to 42, every partition
+   ``fabric_clk``  2.5 ns  75 ps  8 ps  AHB-Lite slave, register file, ``irq``, scan
+                                        chain 43
+   ==============  ======  =====  ====  ==================================================
+
+The fabric clock has a small tree around the register file and reaches no
+partition. Every crossing lies in the register file. The configuration apply
+(fabric to core) and the status and counter transfer (core to fabric) are
+four-phase handshakes through two-stage synchronizers, with the data held
+until the other side has sampled them, and the busy level passes a two-stage
+synchronizer. Paths between the clocks are bounded by a maximum delay of
+1.0 ns without clock latency and have no hold check.
 
 2.1 Budget rule
 ---------------
@@ -83,42 +108,29 @@ mode the same percentages apply to the 10 ns period.
    Labels, BIST done and fail           partition outputs            top                          400     600
    ===================================  ===========================  ===========================  ======  ===  ========
 
-The abutting interfaces cross one channel of at most 12 um, so their 200 ps
-goes almost entirely to the clock difference between the two partitions.
+The abutting interfaces cross one channel, so their 200 ps goes almost
+entirely to the clock difference between the two partitions.
 
 The far tiles' frontier and status nets are the longest at the top. Their
-pins lie on M6 in the reserved band on both partitions, so that each net
-runs straight over the near tile in the band, about 230 um including two
-channels, with no repeater, because the top places no cells inside a
-partition. Flat timing on the outputs of sign-off S7, where these pins were
-still on M4, measured the split of the worst path to the east far tile
-(runs/frontier_path.rst): 126.5 ps from the propagation partition's clock
-to its pin, 574.0 ps on a top net that went round the near tile on M2
-(364 um, 85.6 fF), 689.7 ps from the far tile's pin to its register because
-a delay cell stood at the pin behind a 1.6 ns slew, and 94.2 ps of clock
-difference. A net in the band over the near tile took 103.5 ps in the same
-run. The budgets above give each partition 250 ps and the top 500 ps, which
-covers a band route, the clock difference and the uncertainty that flat
-timing charges once. They hold only while the slew at a far tile's pin stays
-within the 320 ps limit that the tiles' timing views now carry on every data
-input. The frontier outputs of ``u_propagation`` toward tiles 0 and 3, and
-the status outputs of every tile, are constrained with a 50 fF load to size
-their drivers for these nets. Because the four tiles are one module, every
-tile has the far tile's budget on these ports, and the near tiles' short
-nets get the same share.
+pins lie on M6 in the reserved band at both ends (section 6), so each net
+runs straight over the near tile, about 230 um, with no repeater. Their
+drivers are sized for a 50 fF load, and every data input of the partitions'
+views carries a 320 ps slew limit, so that the top's repair sees the wire.
+The four tiles are one module, so the near tiles get the far tiles' budget.
+In flat timing on the outputs of S9, S10 and S11 the frontier path
+to the east far tile (``frontier_bits[1003]``) meets setup by +50.8 ps
+(run record "Flat timing, SLVT share and utilization", section 5).
 
 2.3 Hold
 --------
 
-Partition inputs take a minimum external delay of 0, so each partition
-captures correctly when data changes at or after its mean clock edge.
-Partition outputs take a minimum external delay of -20 ps, so each partition
-holds its outputs for 20 ps after its own mean edge, beyond the 8 ps hold
-uncertainty that each run charges. A boundary path therefore holds in flat
-timing while the capturing partition's mean arrival is at most 20 ps later
-than the launching partition's. The uncertainty, charged in both runs and
-once in flat timing, covers the derate on the separate trunk branches at the FF
-corner.
+Partition inputs take a minimum external delay of 0 and outputs one of
+-20 ps, so each partition holds its outputs for 20 ps after its own mean
+clock edge, beyond the 8 ps hold uncertainty of each run. A boundary path
+therefore holds in flat timing while the capturing partition's mean arrival
+is at most 20 ps later than the launching partition's. The uncertainty,
+charged in both runs and once in flat timing, covers the derate on the
+separate trunk branches at FF.
 
 2.4 Scan shift
 --------------
@@ -129,8 +141,8 @@ bit from a top ``scan_in`` port to the first flop of a partition chain
 therefore leaves 2 ns for the top-level net, and the same holds on the way
 out to ``scan_out``.
 
-3 Partition port budgets
-========================
+2.5 Partition port budgets
+--------------------------
 
 The budgets below are in each partition's own sign-off configuration and
 constraints. External delays are given as a share of the period in every
@@ -172,22 +184,19 @@ The frontier ports toward tile k are ``frontier_bits[256k+255:256k]`` and
 ``frontier_valid[k]``.
 
 Every input is driven by ``BUFx2_ASAP7_75t_R``. The partition reset
-``core_rst_n`` is synchronous and is timed as an ordinary input. The sign-off
-modes hold ``test_mode`` and ``scan_en`` by case analysis, at 0 in ``func``
-and ``bist`` and at 1 in ``shift``. The flow leaves both free in its own
-constraints, so that shift paths get hold repair.
+``core_rst_n`` is synchronous and is timed as an ordinary input.
 
-4 Clock latency at the partition pins
-=====================================
+2.6 Clock latency at the partition pins
+---------------------------------------
 
-The core clock enters at the south edge, and a trunk in the top strip drives
-each partition's ``core_clk`` pin and the top's own sinks. The trunk is
-balanced so that the port registers of every partition and of the top see
-one common mean arrival A. The target at a partition's pin is therefore A
-minus that partition's insertion delay L, the mean arrival of its port
-registers measured from its clock pin in its own sign-off run
-(``clock_latency_ns``). A is set by the branch that needs the longest
-trunk.
+A core-clock trunk in the top strip drives the ``core_clk`` pin in the
+middle of each partition's south edge and the top's own sinks. It is
+balanced so that the port registers of every level see one common mean
+arrival A, set by the branch that needs the longest trunk. The target at a
+partition's pin is A minus the partition's insertion delay L, the mean
+arrival of its port registers from its clock pin. Each view carries L as the
+clock tree path of its ``core_clk`` pin, so the top's tree builder clocks the
+pin that much earlier.
 
 .. table:: Clock latency targets
 
@@ -199,55 +208,309 @@ trunk.
    Port registers of the top                        A               +/-10 ps
    ===============================================  ==============  ==============
 
-The tolerance holds at SS and FF, and keeps two partitions within the 20 ps
-of section 2.3. The SRAMs inside the top may be clocked ahead of the
-registers that drive them and are not part of A. The partition views are
-written in one session a corner, from constraints without a driving cell on
-the clock port, so that each view's arcs start at the pin as the targets
-assume.
+The tolerance holds at SS and FF and keeps two partitions within the 20 ps
+of section 2.3. The top's SRAMs may be clocked ahead of their drivers and
+are not part of A. The views are written without a driving cell on the clock
+port, so their arcs start at the pin. Sign-off checks only the skew among
+each level's own port registers (passes at the top in S11), so the targets
+between levels are checked by flat timing alone. On the outputs of S7 the
+partitions' registers were clocked 95 to 140 ps after the top's own at SS
+(run record "Frontier paths to the far tiles", section 7), a difference not
+yet traced.
 
-5 M6 reservation
-================
+3 Resets
+========
 
-Partitions route on M1 to M6 and the top on M1 to M7. A third of the M6
-signal tracks over every partition is kept free of partition signals, in a
-band aligned across the row, for the top's nets to the far tiles. M6 runs
-east to west at a 64 nm pitch, so a 147 um tile has about 2,300 tracks and
-the band holds about 760 of them, a 49 um strip. Each far tile needs 259
-nets across its near neighbour: 256 frontier bits, ``frontier_valid``,
-``status_idle`` and ``status_matrix_done``. The band lies within the height
-of ``u_propagation`` (127 um), where both ends of these nets have their
-pins.
+Each clock has an active-low reset port, asserted asynchronously and
+released through a synchronizer in the top (two asynchronous stages, then two
+synchronous ones). The core reset then passes a registered tree with one flop
+for each partition and one for the top's logic, so every level leaves reset
+on the same edge. The partitions' ``core_rst_n`` inputs are synchronous and
+driven by that tree. The reset ports are listed below, with lengths in rising
+edges of the domain's own clock.
 
-The partitions' M6 supply straps continue through the band at their normal
-pitch. A band without straps would leave the slice SRAMs beneath it fed
-from 49 um away and break the partitions' drop share. The straps take part
-of the band's tracks, and the rest still holds the 259 nets about two and a
-half times over.
+.. table:: Reset ports
 
-6 Supply pins and IR-drop share
-===============================
+   ==================  ======  ==========================  ==================  =====================
+   Port                Domain  Synchronizer                Minimum low         Ports released after
+   ==================  ======  ==========================  ==================  =====================
+   ``core_rst_n``      core    ``u_core_reset_sync``,      8 edges             at most 8 edges
+                               then the reset tree
+   ``fabric_rst_n``    fabric  ``u_fabric_reset_sync``     8 edges (20 ns)     at most 6 edges
+   ==================  ======  ==========================  ==================  =====================
 
-Every partition has its own grid from M1 rails to M6 straps, with M5 over
-the SRAMs' M4 supply pins, and its M6 straps are its supply pins (``VDD``
-and ``VSS``). The top's M7 straps cross the partitions' M6 straps, join them
-by vias and form the top's supply pins.
+Both clocks must run while a reset is asserted. Either reset may be asserted
+alone or both together. The lengths are derived in the specification,
+section 9.3, and what each reset does alone and the state of every output
+during reset are given in the interface specification, section 1. The reset
+ports are timed with a maximum delay of 1.0 ns from the pin and no hold
+check. While ``test_mode`` is 1 the asynchronous stages are held out of
+reset, so neither reset port acts in the shift mode.
 
-Static drop along the path from a top supply pin to a partition cell is the
-sum of the top's drop and the partition's own, so the 3% limit per rail is
-divided between the levels as follows.
+4 Modes
+=======
 
-.. table:: Static IR-drop share at SS (0.63 V)
+Three modes are signed off. The static test ports are held as listed below
+and are changed only while the engine is idle.
 
-   =====================  ======  =======
-   Level                  Share   Drop
-   =====================  ======  =======
-   Top (M7 and above)     2%      12.6 mV
-   Each partition         1%      6.3 mV
-   =====================  ======  =======
+.. table:: Modes
 
-Each level's run checks its own share. The analysis adds 3.5 mW to every
-256x128 SRAM and 2.0 mW to every 256x64 SRAM, so each tile carries 30 mW of
-SRAM power, the propagation partition 2 mW and the top's detection list
-8 mW. These SRAM figures are estimates, because the SRAM views are typical
-only.
+   =====  ==========  ============  =============  ===========  =============
+   Mode   core_clk    fabric_clk    ``test_mode``  ``scan_en``  ``bist_mode``
+   =====  ==========  ============  =============  ===========  =============
+   func   1.0 ns      2.5 ns        0              0            0
+   shift  10 ns       10 ns         1              1            0
+   bist   1.0 ns      2.5 ns        0              0            1
+   =====  ==========  ============  =============  ===========  =============
+
+In ``func`` the resets are released with all three ports at 0, and the
+configuration is written over AHB-Lite and applied with ``CONTROL.APPLY``
+(interface specification, section 3.1). In ``bist`` the collars are driven by
+the BIST sequencers and ``s_axis_tready`` stays 0. The partitions have no
+``bist_mode`` port, because their sequencers run from a ``bist_start`` pulse
+of the top's controller. In the ``shift`` mode ``scan_en`` selects the chain
+path of every scan flop and the test enable of every clock gate, and
+``scan_out`` is 0 while ``scan_en`` is 0. Sections 8.1 and 8.2 give the procedures.
+
+5 Pin map
+=========
+
+5.1 Top
+-------
+
+Every pin of ``dbc_top`` is on M5 on the south edge. Each partition's scan
+bits stand under that partition, between 30% and 70% of its width. The other
+pins take the middle three fifths of the edge in the order of the table
+below, from west to east, so the detections enter west of the detection list
+and the labels leave east of it.
+
+.. table:: Pins of dbc_top by interface
+
+   =====================  ================================================  =====  ===========  ======================
+   Interface              Ports                                             Width  Clock        South edge, M5
+   =====================  ================================================  =====  ===========  ======================
+   AHB-Lite slave         ``hsel``, ``haddr``, ``htrans``, ``hwrite``,      86     fabric_clk   middle span, westmost
+                          ``hsize``, ``hwdata``, ``hready``,
+                          ``hreadyout``, ``hrdata``, ``hresp``
+   Interrupt              ``irq``                                           1      fabric_clk   middle span
+   Fabric clock, reset    ``fabric_clk``, ``fabric_rst_n``                  2                   middle span
+   Detection stream       ``s_axis_*``                                      67     core_clk     middle span
+   Core clock, reset      ``core_clk``, ``core_rst_n``                      2                   middle span
+   Label stream           ``m_axis_*``                                      35     core_clk     middle span
+   BIST                   ``bist_mode``, ``bist_start``, ``bist_done``,     4      core_clk     middle span
+                          ``bist_fail``
+   Test controls          ``test_mode``, ``scan_en``                        2      static       middle span
+   Top scan chains        ``scan_in[43:40]``, ``scan_out[43:40]``           8      section 8.1  middle span, eastmost
+   Partition scan chains  ``scan_in[39:0]``, ``scan_out[39:0]``             80     core_clk     under each partition
+   =====================  ================================================  =====  ===========  ======================
+
+5.2 Partitions
+--------------
+
+The pins of each partition edge are listed below. The partitions stand
+bottom-aligned, so the spans, measured from their south edges, line up across
+the row, and chain bit i meets its partner straight across each channel.
+
+.. table:: Partition pins by edge
+
+   ===========  ==========  ===================================================  =====  =========  ==============
+   Partition    Edge        Ports                                                Pins   Layer      Span (um)
+   ===========  ==========  ===================================================  =====  =========  ==============
+   tile         far, near   ``chain_in_*`` (far), ``row_out_*`` (near), each     1,027  M4 and M6  2.16 to 40.32
+   tile         near        ``frontier_*``, ``status_*``                         259    M6         40.32 to 101.88
+   tile         south       all others, ``core_clk`` in the middle               192    M5         whole edge
+   propagation  west, east  ``chain0_*`` (west), ``chain1_*`` (east), each       1,027  M4 and M6  2.16 to 40.32
+   propagation  west, east  frontier and status of tiles 0 and 1 (west), 2       518    M6         40.32 to 101.88
+                            and 3 (east), each
+   propagation  south       all others, ``core_clk`` in the middle               64     M5         whole edge
+   ===========  ==========  ===================================================  =====  =========  ==============
+
+A near tile's frontier and status pins face their partners at the same
+heights, and the far tile's pins on the propagation partition sit half a
+step above them.
+
+6 Routing layers and the M6 band
+================================
+
+The partitions route signals on M2 to M6 and the top on M2 to M7, with M1
+for rails and cell pins. A partition's abstract blocks every layer that it
+uses over its whole outline, except the reserved M6 band. M7 is not used
+inside the partitions and stays open to the top.
+
+The band keeps at least a third of the M6 signal tracks over every partition
+free of partition signals. It spans 40.32 to 101.88 um above the partitions'
+south edges (61.56 um, 962 tracks) at one height across the row, directly
+above the chain pins. The top may route in it only the nets of the far
+tiles, 259 for each (256 frontier bits, ``frontier_valid``, ``status_idle``
+and ``status_matrix_done``), between the partition's M6 supply straps, which
+continue through the band at their 5.4 um pitch to feed the slice SRAMs
+beneath. The band stops 1 um short of each side edge. In these end strips
+each partition routes its own M6 pins, so its abstract keeps them blocked to
+the top.
+
+7 Power
+=======
+
+The engine has one supply pair, ``VDD`` and ``VSS``, in one voltage domain.
+Every partition has its own grid from the M1 rails to M6 straps, and its M6
+straps are its supply pins. The top's M7 straps cross the partitions, join
+their M6 straps by vias at a 0.08 um cut pitch and form the top's supply
+pins. The straps are listed below (dimensions in um).
+
+.. table:: Power grid
+
+   =====  =====================================  =====  =======  =====  =================
+   Layer  Use                                    Width  Spacing  Pitch  Levels
+   =====  =====================================  =====  =======  =====  =================
+   M1,M2  rails along the cell rows              0.018           0.54   all
+   M5     cell grid straps                       0.12   0.072    5.4    all
+   M5     straps over the SRAMs' M4 supply pins  0.12   0.072    2.7    all, at SRAMs
+   M6     straps, supply pins of a partition     0.288  0.096    5.4    all
+   M7     straps, supply pins of the top         0.544  0.48     5.4    top
+   =====  =====================================  =====  =======  =====  =================
+
+The static drop to a partition cell is the sum of the top's drop and the
+partition's own, so the 3% limit per rail (18.9 mV at 0.63 V) is shared
+between the levels. Each level's sign-off checks its share with ideal
+supplies at its own supply pins, with the results below.
+
+.. table:: Static IR drop at SS (0.63 V)
+
+   ===================  =====  =======  =================================  ====
+   Level                Share  Limit    Result                             Run
+   ===================  =====  =======  =================================  ====
+   ``dbc_tile``         1%     6.3 mV   VDD 2.3265 % (14.7 mV), VSS        S9
+                                        1.0332 % (6.51 mV), both missed
+   ``dbc_propagation``  1%     6.3 mV   passes on both rails               S10
+   ``dbc_top``          2%     12.6 mV  passes on both rails               S11
+   ===================  =====  =======  =================================  ====
+
+The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW to every 256x64
+SRAM at full access. The power at SS was 65.712 mW for a tile (S9),
+11.575 mW for the propagation partition (S10) and 290.22 mW for the engine
+(S11). These figures are estimates, because the SRAM views are typical only.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flop is on a scan chain except the two asynchronous stages of each
+reset synchronizer (four flops in the top). Chains stay inside one partition
+instance and one clock domain and hold at most 1,200 flops. The flow stitches
+eight chains in each partition, and the top takes each to one ``scan_in`` and
+one ``scan_out`` bit. The chains are listed below with the lengths traced on
+the routed top laid out on tile run P9 and propagation run P10E.
+
+.. table:: Scan chains
+
+   ==========  ====================  ==========  ======  =============
+   Bits        Instance              Clock       Chains  Flops a chain
+   ==========  ====================  ==========  ======  =============
+   7:0         ``u_tile_west_far``   core_clk    8       830 to 834
+   15:8        ``u_tile_west_near``  core_clk    8       830 to 834
+   23:16       ``u_tile_east_near``  core_clk    8       830 to 834
+   31:24       ``u_tile_east_far``   core_clk    8       830 to 834
+   39:32       ``u_propagation``     core_clk    8       856 to 858
+   42:40       ``dbc_top``           core_clk    3       834 to 835
+   43          ``dbc_top``           fabric_clk  1       302
+   ==========  ====================  ==========  ======  =============
+
+Each chain shifts on its own domain's clock at 10 ns in the ``shift`` mode
+of section 4. Chains 40 and 41 end inverted. A shift of 986 cycles through
+all 44 chains of that top passed with no error (run record "Scan chains, scan
+shift and reset simulation", section 4). The hand-off's scan chain
+description gives each chain's ports, clock, length, polarity and first and
+last flop.
+
+8.2 Memory BIST
+---------------
+
+The BIST runs March C- over all 41 macros in the four sessions below, one at
+a time, so that no more than 11 macros are active, within the limit of 12.
+The fail bits follow the BIST macro map of the interface specification,
+section 3.2.
+
+.. table:: BIST sessions
+
+   =======  ==================================================  ======
+   Session  Macros                                              Active
+   =======  ==================================================  ======
+   0        ``u_tile_west_far`` (9), detection lists 0 and 1    11
+   1        ``u_tile_west_near`` (9), detection lists 2 and 3   11
+   2        ``u_tile_east_near`` (9), propagation labels        10
+   3        ``u_tile_east_far`` (9)                             9
+   =======  ==================================================  ======
+
+A run proceeds as follows:
+
+1. Both clocks run at their functional periods, ``test_mode`` and
+   ``scan_en`` are 0 and both resets have been released.
+2. With the engine idle, ``bist_mode`` is set to 1.
+3. ``bist_start`` rises, synchronous to ``core_clk`` (500 ps budget). A level
+   held high through a core reset is not taken as a rising edge.
+4. ``bist_done`` falls, and rises within 16,000 core cycles with
+   ``bist_fail`` valid. A session not ended 3,500 cycles after its start
+   marks all its macros failed.
+5. Within 12 fabric cycles of the rise of ``bist_done``, ``BIST_STATUS``
+   (0x040), the fail bits in ``BIST_RESULT0`` (0x044) and ``BIST_RESULT1``
+   (0x048) and ``IRQ_STATUS.BIST_DONE`` are loaded, and they are read over
+   AHB-Lite (interface specification, section 3).
+6. ``bist_mode`` returns to 0. ``bist_start`` may rise again only after
+   ``bist_done`` has risen.
+
+The testbench's BIST run ended after 10,283 core cycles with no fail (figure
+of sign-offs S9, S10 and S11), and the same run passed on the final
+netlists of all levels from the time of sign-off S7 (``make gatesim-bist``).
+
+9 Known misses
+==============
+
+The design is not signed off. The last sign-offs ended with SIGNOFF FAIL for
+the tile (S9, run P11), SIGNOFF OPEN for the propagation partition (S10, run
+P11) and SIGNOFF FAIL for the top (S11, run T5, without its ECO). The misses
+are listed below as recorded.
+
+.. table:: Open misses
+
+   ==========================  ================================================================
+   Item                        Miss and run
+   ==========================  ================================================================
+   ``dbc_tile`` slack          setup passes at every corner and mode. Hold -65.7 ps at SS and
+                               -38.6 ps at FF on ``scan_in[7]`` into ``u_chain/far_data[412]``
+                               SI (6 of 14,525 endpoints at SS), S9 on run P11.
+   ``dbc_tile`` electrical     96 pins over the 0.32 ns slew limit at SS (worst
+                               ``scan_out_buffer_1/Y`` 0.499 ns) and ``scan_in[3]`` to ``[7]``
+                               with no port buffer, S9 on run P11.
+   ``dbc_tile`` routing        6 router markers on M4 at the read-data pins 50 and 58 to 63 of
+                               slice 2, after the router's twelfth pass, S9 on run P11.
+   ``dbc_tile`` LVS            2 shorts from those markers (VDD to ``sram_read_data[50]`` and
+                               ``[52]`` of slice 2, ``[58]`` to ``[59]``), S9 on run P11.
+   ``dbc_tile`` IR             static drop 2.33% on VDD and 1.03% on VSS against 1%, S9 on
+                               run P11.
+   ``dbc_propagation`` slack   setup -25.4 ps at SS on 8 of 13,803 endpoints (``u_label_store``)
+                               and -12.3 ps on 8 frontier outputs against the 25% budget. Hold
+                               -77.8 ps at SS and -44.9 ps at FF on ``scan_in[6]`` (8
+                               endpoints), S10 on run P11.
+   ``dbc_propagation``         25 pins over the 0.32 ns slew limit at SS (worst 0.369 ns) and
+   electrical                  ``scan_in[0]`` to ``[7]`` with no port buffer, S10 on run P11.
+   Utilization                 propagation core aspect 0.490 against 0.50 +/- 2% (core 84.672
+                               x 172.8 um), run P11.
+   ``dbc_top`` slack           setup passes. Hold -33.1 ps at FF on 156 of 11,746 endpoints and
+                               -21.2 ps at SS on 11 (worst ``scan_in[5]`` into
+                               ``u_tile_west_far``), S11 on run T5.
+   ``dbc_top`` electrical      177 pins over the 0.32 ns slew limit at SS (worst 0.960 ns) and
+                               ``scan_out[40]`` to ``[43]`` with no port buffer, S11 on run T5.
+   ``dbc_top`` clocks          clock slew 68.6 ps at TT on 1 of 2,810 clock pins against 60 ps,
+                               S11 on run T5.
+   ``dbc_top`` LVS             12 shorts between the top's frontier nets and partition nets in
+                               the band's 1 um end strips, S11 on run T5. The abstracts block
+                               these strips since but have not been rebuilt.
+   ``dbc_top`` levels          fails with the partitions' own runs (S9, S10), S11.
+   Flat timing                 on the outputs of S9, S10 and S11, setup -102.2 ps at SS in
+                               ``func`` and ``bist`` (worst at ``s_axis_tdata[20]``, scan inputs
+                               into the partitions -76.1 ps), hold -41.6 ps at SS and -36.0 ps
+                               at FF (partition reset into the east far tile, broadcast data
+                               into the near tiles, scan inputs).
+   ==========================  ================================================================
