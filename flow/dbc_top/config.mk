@@ -73,3 +73,12 @@ export CTS_CLUSTER_DIAMETER   = 15
 
 # The partitions' chains pass through the top on scan bits 0 to 39.
 export DBC_SCAN_CHAINS        = core_clk {40 41 42} fabric_clk {43}
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Only the nets that the ECO changes are routed again. With the neighbouring
+# cells' nets as well (1,282 more in run T5), the router's first pass stood
+# at 12,315 violations and the run did not end in time.
+export DBC_ECO_NEIGHBOURS     = 0
