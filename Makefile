@@ -86,10 +86,12 @@ ci: bench early check-floorplan-gpl
 # partition's sign-off runs while the top is laid out on its views. Every
 # sign-off and check runs whatever the verdict of another; the target fails
 # if any of them fails, and prints each level's verdict and the wall time.
+# Each sign-off records its figures in runs/signoff.csv, which is committed
+# with the run's results.
 .PHONY: $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: report-%
 	mkdir -p $(DBC_BUILD)/verdicts
-	$(SIGNOFF) run signoff/$*.toml > $(DBC_BUILD)/verdicts/$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml --record > $(DBC_BUILD)/verdicts/$*.log 2>&1; \
 	  echo $$? > $(DBC_BUILD)/verdicts/$*.status; tail -1 $(DBC_BUILD)/verdicts/$*.log
 
 signoff:

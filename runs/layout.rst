@@ -508,3 +508,97 @@ partitions now route their own M6 frontier pins inside the band's 1 um end
 strips, which their LEF still left open to the top, so the top's nets ran
 over partition wires there. The abstract now blocks those strips, and the
 top has not been laid out on the corrected views.
+
+17 Partitions P12: scan-port buffers, the rail under the slice row
+=================================================================
+
+Three causes found on S9, S10 and S11 were fixed in the flow, and both
+partitions were laid out again from synthesis as P12 (the tile on seven
+threads and the propagation partition on eight, side by side).
+
+- Scan inputs. The flow buffers the ports before global placement, when
+  ``scan_in`` is still unread, and the chains are stitched after it, so the
+  first flop of each chain hung on the port net. Stitching now puts a BUFx4
+  beside each ``scan_in`` pin (and beside the top's gated ``scan_out`` pins),
+  and the tree hook no longer marks input port nets do-not-touch.
+- The rail under the slice row. S9's worst drop (14.7 mV, 2.33%) lay on one
+  row, y = 72.63 um, under the pair of slices 1 and 2, while every other row
+  stayed below 3.6 mV. The macro grid's 1 um halo below the macros cut the
+  cell grid's M5 straps at 72.11 um, so that rail had no via to M5 over the
+  33 um of the pair. The tile's macro grid now has no halo below the macros,
+  and in the new floorplan that rail has its M2 to M5 vias at every strap.
+- Propagation outline. The core is 85.104 um wide (aspect 0.4925, die
+  89.424 x 177.12 um, 15,839 um2).
+
+.. table:: P12 against P11
+
+   =====================================  ==============  ==============  ==============  ==============
+   Figure                                 Tile P11        Tile P12        Prop. P11       Prop. P12
+   =====================================  ==============  ==============  ==============  ==============
+   Global route overflow                  0               0               0               0
+   Detailed route, violations at end      6 (12 passes)   7 (12 passes)   0               0
+   Detailed route time                    about 35 min    42.5 min (7)    97 min (3)      37.6 min (8)
+   Flow's final setup WNS                 -7.6 ps         -12.6 ps        -25.5 ps        -38.6 ps
+   Routed, extracted: setup / hold (FF)   -2.4 / -37.4    -10.0 / -7.9    -25.4 / -45.7   -38.6 / +6.8
+   Routed, extracted: slew violations     108             92              25              70
+   After ECO: setup / hold / slew         rejected        rejected        not run         -3.8 / +7.1 / 10
+   =====================================  ==============  ==============  ==============  ==============
+
+The propagation partition's ECO changed 48 nets and rerouted 425 nets of
+neighbouring cells, routed with no violation, and its judge kept it. The
+tile's ECO (389 changed nets, 1,288 neighbouring nets, four nets of router
+markers) read setup -235.2 ps, hold -30.0 ps, 96 slew and 2 capacitance
+violations, and the judge kept the routed database, as for P11 (-217.2 ps).
+The rejected database is not kept, so the cause is still open.
+
+Most of the remaining slew pins are input port nets. The placer puts a
+port's input buffer beside its loads, so ``chain_in_data[148]``, whose pin
+is on the tile's east edge, runs 138 um to ``input248`` at x = 71 um and
+reads 396 ps at its input (flow's final report). Neither repair_design nor
+the ECO's port buffering (which buffers only ports that meet logic) touches
+these nets. The router's last seven markers are M4 shorts at the east pin
+edges of the mirrored slices 2 and 6 (read data 34, 47, 70 and 72 against
+VSS and the macro), as in P11.
+
+18 Partition sign-offs S12 and S13
+==================================
+
+The partitions of P12 were signed off twice from the same databases: once
+inside ``make signoff`` on a fresh clone of the repository at commit
+e2af937 (``runs/signoff/*_makesignoff.txt``), and once again with
+``--record`` (S12 and S13, ``runs/signoff/dbc_tile.txt`` and
+``dbc_propagation.txt``). The first run's checks gave the same figures, and
+its ``record`` check failed because those figures had moved from the last
+recorded run; ``make signoff`` now records.
+
+.. table:: Sign-offs of P12 against S9 and S10
+
+   ============================  ==================  ==================  ==================  ==================
+   Figure                        Tile S9 (P11)       Tile S12 (P12)      Prop. S10 (P11)     Prop. S13 (P12E)
+   ============================  ==================  ==================  ==================  ==================
+   Verdict                       FAIL                OPEN                OPEN                OPEN
+   Checks passed                 22                  23                  26                  26
+   Setup at SS (func)            passes              -6.7 ps, 5 ends     -25.4 ps, 8 ends    -3.2 ps, 2 ends
+   Output setup (frontier)       passes              passes              -12.3 ps, 8         -3.1 ps, 2
+   Hold                          -65.7 ps (SS)       -8.0 ps (FF), 18    -77.8 ps (SS)       passes
+   Slew pins at SS               96                  92                  25                  10
+   Port buffers                  5 missing           pass                8 missing           pass
+   LVS shorts                    2                   1                   0                   0
+   Router markers                6                   7                   0                   0
+   Static IR, VDD / VSS          2.33% / 1.03%       1.16% / passes      passes              passes
+   ============================  ==================  ==================  ==================  ==================
+
+Open on the tile: its setup and hold misses lie on port paths (the row
+chain's ``chain_in_data`` into ``far_data`` and ``frontier_valid`` into the
+frontier register), the slew pins are the long input port nets of
+section 17, the router's markers sit at the east pin edges of the mirrored
+slices 2 and 6, and the worst drop is now in the top row, at a core-clock
+delay buffer between slices 4 and 5 (135.1 um, 157.4 um), where the last M6
+strap lies 3 um below the row. On the propagation partition two register
+paths miss by 3.2 ps and two frontier outputs by 3.1 ps.
+
+A second ECO of the tile, run on a copy with the clock nets and their
+drivers marked do-not-touch, was ended by the kernel's out-of-memory killer
+during its detailed route (it ran beside the top's global route and both
+partitions' sign-offs at 47 GB), so the cause of the tile ECO's setup loss
+stays open.

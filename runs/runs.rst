@@ -47,6 +47,9 @@ has been routed yet, so there is no DRC count.
    P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4     0         6           0.536   31,845 (204.8 x 155.5)
    P11    dbc_propagation   2      6_final     -25.5     -120.9     -45.7     0         0           0.474   14,631 (84.7 x 172.8)
    T5     dbc_top           2      6_final     +37.7     0          -32.8     0         0           n/a     224,223 (987.6 x 226.8)
+   P12    dbc_tile          2      6_final     -12.6     -54.5      -7.9      0         7           0.561   31,845 (204.8 x 155.5)
+   P12    dbc_propagation   2      6_final     -38.6     -131.6     +6.8      0         0           0.515   14,706 (85.1 x 172.8)
+   P12E   dbc_propagation   2      ECO         -3.8      n/a        +7.1      0         0           0.515   14,706 (85.1 x 172.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -99,7 +102,14 @@ its setup and hold are the ECO step's reading of the routed database with
 the functional constraints (setup at SS, hold at FF), and its ECO was
 stopped for time. Sign-off runs S9 (tile), S10 (propagation) and S11 (top)
 judged P11, P11 and T5.
-``layout.rst`` records P5 to P11, and ``signoff/`` the sign-off runs.
+P12 is the layout of both partitions again with the scan-port buffers,
+without the do-not-touch mark on input port nets, and with the tile's grid
+reaching the last rail under the slice row; its setup is the flow's final
+report, its hold the ECO step's reading of the routed database at FF with
+the functional constraints. P12E is the propagation partition's ECO as its
+judge read it on extracted parasitics; the tile's ECO read setup -235.2 ps
+and was rejected by the judge, so the tile's P12 is its routed database.
+``layout.rst`` records P5 to P12, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.

@@ -3,34 +3,34 @@ dbc_propagation,bench_bist_cycles,10283
 dbc_propagation,bench_frame_cycles,137760
 dbc_propagation,bench_lanes,2
 dbc_propagation,bench_matrix_cycles,131090
-dbc_propagation,cell_area_um2,6862.41
-dbc_propagation,core_area_um2,14631.3
-dbc_propagation,die_area_um2,15762.3
+dbc_propagation,cell_area_um2,6805.74
+dbc_propagation,core_area_um2,14706
+dbc_propagation,die_area_um2,15838.8
 dbc_propagation,excepted_endpoints,0
 dbc_propagation,exceptions,6
-dbc_propagation,hold_slack_ns,-0.077785
+dbc_propagation,hold_slack_ns,0.007063
 dbc_propagation,period_ns,1
-dbc_propagation,power_mw,11.5751
-dbc_propagation,setup_slack_ns,-0.025446
+dbc_propagation,power_mw,11.5336
+dbc_propagation,setup_slack_ns,-0.003234
 dbc_propagation,synth_cells,42345
 dbc_propagation,timed_endpoints,44607
-dbc_propagation,wire_length_um,540644
+dbc_propagation,wire_length_um,512749
 dbc_tile,bench_bist_cycles,10283
 dbc_tile,bench_frame_cycles,137760
 dbc_tile,bench_lanes,2
 dbc_tile,bench_matrix_cycles,131090
-dbc_tile,cell_area_um2,5708.74
+dbc_tile,cell_area_um2,5774.67
 dbc_tile,core_area_um2,31845.5
 dbc_tile,die_area_um2,33420.6
 dbc_tile,excepted_endpoints,0
 dbc_tile,exceptions,6
-dbc_tile,hold_slack_ns,-0.06574
+dbc_tile,hold_slack_ns,-0.007974
 dbc_tile,period_ns,1
-dbc_tile,power_mw,65.7115
-dbc_tile,setup_slack_ns,0.001956
+dbc_tile,power_mw,65.8439
+dbc_tile,setup_slack_ns,-0.006665
 dbc_tile,synth_cells,31756
 dbc_tile,timed_endpoints,46716
-dbc_tile,wire_length_um,556400
+dbc_tile,wire_length_um,557820
 dbc_top,bench_bist_cycles,10283
 dbc_top,bench_frame_cycles,137760
 dbc_top,bench_lanes,2
