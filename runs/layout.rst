@@ -602,3 +602,39 @@ drivers marked do-not-touch, was ended by the kernel's out-of-memory killer
 during its detailed route (it ran beside the top's global route and both
 partitions' sign-offs at 47 GB), so the cause of the tile ECO's setup loss
 stays open.
+
+19 Top T6 on the P12 views
+==========================
+
+The top was laid out again by ``make signoff`` on the P12 views (their band
+end strips blocked), with a 30% slew margin in the flow's repairs, the scan
+port buffers placed at stitching, and an ECO that reroutes only the nets it
+changes. Global routing ended with no overflow. The flow's repair after it
+took 30 minutes (1,840 s), most of it on hold at the top's scan-enable pins,
+which the flow's constraints read at about -710 ps::
+
+   [INFO RSZ-0046] Found 2670 endpoints with hold violations.
+       final |       1 |     175 |            0 |    +0.0% | -710.051 | -597445.312 | u_broadcast/bcast_op[6]$_DFF_P_/SE
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+No sign-off mode times those pins, since every mode holds ``scan_en``
+constant. The cause is the flow's own constraint file, which releases the
+test ports and gave them an input delay counted from the clock's source,
+while every port budget counts from the mean clock arrival at the port
+registers, which at the top lies the length of its clock tree later (the
+-710 ps above is that difference, less the pins' own hold). The repair spent itself there and
+left the real scan-input hold paths into the partitions unrepaired. The
+flow's constraints now use the same reference (checked on the routed T6
+with STA: the ``scan_en`` paths meet hold); the change came after T6 and
+redoes every stage on the next build.
+
+Detailed routing took 22 minutes on eight threads and ended with no
+violation. The ECO step read the routed top with the functional
+constraints at setup +36.3 ps (SS), hold -38.2 ps (FF) and 39 slew pins,
+against 177 in T5. The ECO inserted 64 buffers for slew and 250 hold
+buffers, rerouted 630 nets with no violation (largest legalisation move
+19.2 um), and its judge read setup -401.4 ps, hold -18.6 ps, 129 slew and
+60 capacitance violations on the extracted result, so the routed database
+was kept. That is the third level on which the ECO routes cleanly and then
+extracts far worse than its own estimate (tile -235.2 ps in P11 and P12).
+The judge does not keep the rejected database, so its paths were not read.

@@ -50,6 +50,7 @@ has been routed yet, so there is no DRC count.
    P12    dbc_tile          2      6_final     -12.6     -54.5      -7.9      0         7           0.561   31,845 (204.8 x 155.5)
    P12    dbc_propagation   2      6_final     -38.6     -131.6     +6.8      0         0           0.515   14,706 (85.1 x 172.8)
    P12E   dbc_propagation   2      ECO         -3.8      n/a        +7.1      0         0           0.515   14,706 (85.1 x 172.8)
+   T6     dbc_top           2      6_final     +36.3     0          -38.2     0         0           0.69    224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -109,7 +110,10 @@ report, its hold the ECO step's reading of the routed database at FF with
 the functional constraints. P12E is the propagation partition's ECO as its
 judge read it on extracted parasitics; the tile's ECO read setup -235.2 ps
 and was rejected by the judge, so the tile's P12 is its routed database.
-``layout.rst`` records P5 to P12, and ``signoff/`` the sign-off runs.
+T6 is the top on the P12 views, built inside ``make signoff``; its figures
+are the ECO step's reading of the routed database (setup at SS, hold at FF,
+functional constraints), and its ECO was rejected by the judge.
+``layout.rst`` records P5 to T6, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.

@@ -179,7 +179,18 @@ first stage. The shift simulation (Icarus, 986 cycles at 10 ns, 50 ps flop
 output delay) ended ``SCAN SHIFT PASS`` with 0 errors on every chain, in
 about 10 minutes. The lines are in runs/scan_shift_top.txt.
 
-5 Not run
+5 Partitions of P12
+===================
+
+``make scan-shift-dbc_tile scan-shift-dbc_propagation`` ran on the final
+databases of P12, with the scan inputs now buffered at their pins. Every
+chain traced to its port (tile 8 chains of 830 to 834 flops, 6,668 scan
+flops; propagation 8 chains of 856 to 858 flops, 6,862 scan flops), and the
+shift passed on every chain of both levels (``SCAN SHIFT PASS``, 962 cycles
+at 10 ns for the tile). The top of this pass (T6) was not shifted by hand;
+``make signoff`` runs the check on every level at its end.
+
+6 Not run
 =========
 
 The bad-input runs of the top's shift (a moved and a swapped SI pin, a chain

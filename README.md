@@ -12,80 +12,73 @@ and full scan.
 
 <img src="runs/dbc_tile_route.png" alt="dbc_tile routed" width="600">
 
-*The tile routed (run P11) at 1.3:1 within its 33,500 um2 die area goal:
+*The tile routed (run P12) at 1.3:1 within its 33,500 um2 die area goal:
 eight slice SRAMs in four back-to-back pairs along the north edge, the row
 memory (half height) at the west end with its pins toward the west edge,
 and the chain, lanes and broadcast logic below the row.*
 
 <img src="runs/dbc_top_route.png" alt="dbc_top routed" width="800">
 
-*The top routed (run T5): the partition row above the south strip, with
+*The top routed (run T6): the partition row above the south strip, with
 each partition's scan pins on the south edge under it.*
 
-The design is **not signed off**. Every level has a routed database, a GDS
-and a full `signoff run` (records in `runs/signoff/`, misses in
-`signoff/pending`). This pass took the tile to its specified outline, moved
-repair ahead of detailed routing on every level, and put the frontier and
-status pins on M6 in a band that now stands directly above the chain pins:
+The design is **not signed off**, and no release has been made. This pass
+laid out both partitions again (P12) and the top on their views (T6), all
+from one `make signoff` on a fresh clone of commit e2af937 that reused the
+build cache's stages whose inputs had not changed; the partitions were then
+signed off again with `--record` (S12, S13). Records are in `runs/layout.rst`
+(sections 17 to 19), `runs/runs.rst`, `runs/signoff/` and `signoff/pending`.
 
-- tile, S9 on run P11 (209.1 x 159.8 um, 33,421 um2): SIGNOFF FAIL only
-  on its stale clock row (since removed), 22 checks pass, setup at every
-  mode and corner among them (S5 on P9: -564.5 ps), and the die area goal;
-  hold
-  -65.7 ps on one scan input, 96 slew pins, 6 router markers at one slice's
-  pin edge (2 LVS shorts) and static IR 2.33% on VDD are open.
-- propagation partition, S10 on run P11 (89.0 x 177.1 um, 15,762 um2):
-  SIGNOFF OPEN, 26 checks pass (LVS, DRC, IR, die area goal, bench,
-  gate-level simulation, equivalence and mutants among them), and what
-  fails stands in the pending list: setup
-  -25.4 ps on 8 endpoints in the label store, -12.3 ps on 8 frontier output
-  ports against the new 25% budget, hold -77.8 ps on the scan inputs and 25
-  slew pins are open. The seed-index path of S4 (-115.3 ps) now meets
-  timing, and mutants reach 26 of 30.
-- top, S11 on run T5 (on the P11 views, without its ECO, whose run was
-  stopped for time): SIGNOFF FAIL on LVS, 24 checks pass (setup, port
-  skew, DRC, IR, routing, bench and gate-level simulation among them); hold -33.1 ps at FF on scan inputs
-  into the partitions, 177 slew pins, four scan outputs without port
-  buffers, clock slew 68.6 ps on one pin, and 12 LVS shorts between the
-  top's frontier nets and partition nets in the band's end strips, which
-  the partitions' LEF left open (now blocked, not yet rebuilt).
-- flat timing on the outputs of S9, S10 and S11: setup -102.2 ps at SS
-  (from -562.2 ps), hold -36.0 ps at FF (from -109.3 ps); the frontier
-  path to the east far tile meets setup by +50.8 ps (from -514.4 ps).
+- tile, S12 on run P12: SIGNOFF OPEN, 23 checks pass. Static IR went from
+  2.33% to 1.16% on VDD (VSS passes) once the grid reached the last rail
+  under the slice row, and every scan input has its port buffer. Open:
+  setup -6.7 ps on 5 row-chain input paths, hold -8.0 ps at FF on 18
+  frontier-valid paths, 92 slew pins on long input port nets, 7 router
+  markers at the pin edges of the mirrored slices 2 and 6 (1 LVS short),
+  and 1.16% of drop in the top row.
+- propagation partition, S13 on run P12E: SIGNOFF OPEN, 26 checks pass
+  (LVS, DRC, IR, hold, port buffers, bench, gate-level simulation,
+  equivalence and mutants among them). Open: setup -3.2 ps on 2 register
+  paths and -3.1 ps on 2 frontier outputs, 10 slew pins.
+- top, T6 on the P12 views: TOP_SUMMARY
+- own checks on P12 and T6: utilization passes (propagation aspect 0.492
+  now inside 0.50 +/- 2%), SLVT share passes (engine 14.1% of 236,084
+  cells), scan shift passes on both partitions; FLAT_SUMMARY
 
-The scan inputs' hold, the missing scan-input port buffers and most port
-slews of both partitions come from a do-not-touch mark on the input port
-nets in this pass's tree hook, since dropped. The routed-database ECO read
-setup about 220 ps worse than its input on the tile twice, and its judge
-kept the routed databases, so no partition carries an ECO. The RTL is
-frozen (Donnerpass-DBC specification, section 13.1).
+The routed-database ECO was rejected by its judge on the tile (setup
+-10.0 to -235.2 ps) and on the top (+36.3 to -401.4 ps, with 129 slew and
+60 capacitance violations) after routing cleanly, and kept on the
+propagation partition (-38.6 to -3.8 ps); its loss on the first two is not
+yet explained. The RTL is frozen (Donnerpass-DBC specification, section
+13.1).
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
-`runs/own_checks.rst` and `runs/signoff/`. S9 (tile, run P11) and S10
-(propagation, run P11) are full `signoff run ... --record` runs of this
-pass, and S11 (top, run T5) the top's. Earlier runs (S4 to S8) are kept in `runs/signoff/`.
+`runs/own_checks.rst`, `runs/scan.rst` and `runs/signoff/`. S12 (tile, run
+P12) and S13 (propagation, run P12E) are `signoff run --record` runs of this
+pass, TOP_RUN the top's. Earlier runs are kept in `runs/signoff/` under
+their names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile passes; propagation -25.4 ps on 8 endpoints (label store) and -12.3 ps on 8 frontier outputs; top passes | S9, S10, S11 |
-| Hold | no violation | tile -65.7 ps at SS on one scan input; propagation -77.8 ps at SS on 8 scan inputs; top -33.1 ps at FF on scan inputs into the partitions | S9, S10, S11 |
-| Flat timing | setup and hold met across levels | setup -102.2 ps at SS, hold -41.6 ps at SS and -36.0 ps at FF (func); shift setup +103.7 ps | `runs/flat_timing_s11.txt` |
-| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S9 |
-| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload` |
+| Core clock, setup at SS | 1.0 GHz | tile -6.7 ps on 5 endpoints (row chain inputs); propagation -3.2 ps on 2 endpoints and -3.1 ps on 2 frontier outputs; TOP_SETUP | S12, S13, TOP_RUN |
+| Hold | no violation | tile -8.0 ps at FF on 18 endpoints; propagation passes; TOP_HOLD | S12, S13, TOP_RUN |
+| Flat timing | setup and hold met across levels | FLAT_ROW | `runs/flat_timing_p12.txt` |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S12 |
+| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S12 |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
-| Coverage | 90% of lines and branches | tile 99.5/99.2% by its own bench alone | S9 |
-| Mutants | 26 of 30 and 14 of 20 | tile 27/30, propagation 26/30 (83.3% by its own bench alone), top 26/30 | `runs/mutants.rst`, S9, S10 |
-| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passed on every level's S7-era final database | `runs/scan.rst` |
-| Static IR drop | 1% in a partition, 2% at the top | tile 2.33% VDD, 1.03% VSS (miss); propagation passes | S9, S10 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, LVS fails on 2 shorts | S9, S10 |
-| SLVT share | at most 32% of cells | tile 14.6%, propagation 12.3%, top 15.8%, engine 14.2% of 234,045 cells | `runs/slvt_share_p11.txt` (P11, T5) |
-| Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2 (pass); propagation core 0.490 at 47.4%, 15,762 um2 (aspect miss by the width's rounding) | `scripts/utilization.py` on P11, S9, S10 |
-| Placed cells | about 118,000 | 234,045 cells with a function in all instances (P11, T5); the specification gives the reason (section 5.1) | `runs/slvt_share_p11.txt` |
+| Coverage | 90% of lines and branches | passes at every level | S12, S13 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S12, S13 |
+| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on the P12 partitions | `runs/scan.rst` |
+| Static IR drop | 1% in a partition, 2% at the top | tile 1.16% VDD (miss), VSS passes; propagation passes; TOP_IR | S12, S13, TOP_RUN |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 7 router markers and 1 LVS short; TOP_DRC | S12, S13, TOP_RUN |
+| SLVT share | at most 32% of cells | tile 14.4%, propagation 12.6%, top 15.7%, engine 14.1% of 236,084 cells | `runs/slvt_share_p12.txt` |
+| Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2; propagation 0.492 at 47.0%, 15,839 um2; channels 10.34 to 10.37 um | `runs/utilization_p12.txt` |
+| Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
 
-Die areas: tile 209.088 x 159.84 um (33,421 um2), propagation 88.992 x
-177.12 um (15,762 um2).
+Die areas: tile 209.088 x 159.84 um (33,421 um2), propagation 89.424 x
+177.12 um (15,839 um2), top 992.30 x 231.12 um.
 
 ## Required tools
 
