@@ -638,3 +638,47 @@ buffers, rerouted 630 nets with no violation (largest legalisation move
 was kept. That is the third level on which the ECO routes cleanly and then
 extracts far worse than its own estimate (tile -235.2 ps in P11 and P12).
 The judge does not keep the rejected database, so its paths were not read.
+
+20 ``make signoff`` of this pass
+================================
+
+``make signoff`` ran on a fresh clone of commit e2af937 (file dates set to
+one moment, so that make judged stages by their content stamps), with the
+build folder of the machine's cache, from 06:12:43 UTC. The partitions'
+stages up to their ECOs were current there, since P12 had just been built
+from the same files, so the run redid their GDS streams, reports and views,
+signed them off (tile 06:40, propagation 06:44), built the top T6 from
+synthesis with its ECO beside those sign-offs, and signed it off (S14,
+ended 09:05:32, 2 h 53 min after the start). It then went on to its own
+checks (scan chains and shift, reset simulation, flat timing, SLVT share,
+utilization), which had not ended when this record was written; the same
+checks were run by hand on the same outputs (``runs/scan.rst``,
+``runs/own_checks.rst``, ``runs/utilization_p12.txt``,
+``runs/slvt_share_p12.txt``).
+
+.. table:: Verdicts of the run
+
+   ===================  =========================================================  ================================
+   Level                Verdict in ``make signoff``                                 With ``--record``
+   ===================  =========================================================  ================================
+   ``dbc_tile``         FAIL: record (moved figures); 22 checks pass                S12 OPEN, 23 pass
+   ``dbc_propagation``  FAIL: record (moved figures); 25 checks pass                S13 OPEN, 26 pass
+   ``dbc_top``          FAIL: record, and LVS only on its stale pending row; 23     figures renewed by a partial
+                        pass, setup, DRC, LVS, IR and routing among them (S14)      run (section 21)
+   ===================  =========================================================  ================================
+
+The run's sign-offs did not record, so each ``record`` check compared the
+new figures with those of S9, S10 and S11 and failed; ``make signoff`` now
+passes ``--record``.
+
+21 Top figures recorded
+=======================
+
+To renew the top's recorded figures without a second full run, the checks
+that give them were run on the same outputs with ``--record`` into a
+folder of their own (``signoff run signoff/dbc_top.toml --only
+design,bench,size,structure,placement,parasitics,corners,slack,power,routing,goals,record
+--record``). That partial run passed 10 checks, left ``slack`` open on the
+same scan-input hold, and wrote 15 figures to ``runs/signoff.csv`` (top
+cell area 2,815.9 um2, power 302.22 mW, wire length 515,870 um, setup
++36.4 ps, hold -37.9 ps). The top's full verdict stays that of S14.

@@ -321,6 +321,38 @@ partition at SS, in func mode as well, since the scan data input is timed
 there), the partition reset into the east far tile (hold -41.6 ps) and the
 broadcast data into the near tiles (hold -21.7 ps).
 
+5.1 On the outputs of S12, S13 and S14
+--------------------------------------
+
+``make flat-timing`` ran again on copies of the sign-off outputs of the
+tile's S12 (run P12), the propagation partition's S13 (P12E) and the top's
+S14 (T6), taken as soon as S14 had written its parasitics. Every instance
+was annotated completely (3,367 drivers without a load left out). The
+check ended ``FLAT TIMING FAIL``; its lines are in
+``runs/flat_timing_p12.txt``.
+
+.. table:: Flat timing on S12, S13 and S14 against S9, S10 and S11 (WNS in ps)
+
+   =====  ==================  ==================  ==================
+   Mode   Setup SS            Hold SS             Hold FF
+   =====  ==================  ==================  ==================
+   func   -87.3 (-102.2)      -42.1 (-41.6)       -39.3 (-36.0)
+   shift  +11.1 (+103.7)      -42.1 (-41.6)       -39.3 (-36.0)
+   bist   -87.3 (-102.2)      -42.1 (-41.6)       -39.3 (-36.0)
+   =====  ==================  ==================  ==================
+
+The worst setup path is still the top's own input ``s_axis_tdata[20]``
+into ``u_frame_control/load_data[20]``, which the top's sign-off meets
+within its port budget. Through the partitions the worst setup paths are
+scan inputs into their first chain flops (-82.0 ps into the propagation
+partition, -46.8 ps into the east far tile), whose budgets the top and the
+partition each meet alone. The hold misses are the top's broadcast and
+reset registers into the tiles' input registers (-42.1 ps at SS, -39.3 ps
+at FF into ``u_tile_west_near/word_data[47]``), which neither the top's
+sign-off (through the tile's view) nor the tile's (through its input
+budget) reports. Where the view and the flat netlist part on these paths
+was not traced in this pass.
+
 6 Bad inputs
 ============
 
