@@ -17,7 +17,7 @@ holds 41 SRAM macros, each behind a memory BIST collar.
 
 The top (``dbc_top``) holds the ports, the register file, the BIST controller
 and the detection list in four 256x64 SRAMs, in a strip 49.68 um high along
-the south edge of a die of 991.872 x 231.12 um (run T5). Above the strip
+the south edge of a die of 992.30 x 231.12 um (run T6). Above the strip
 stand five hardened partitions in one row, listed below from west to east.
 The west pair is mirrored, so every tile has its near edge toward
 ``u_propagation``. The top is signed off with the partitions as hard macros
@@ -118,7 +118,8 @@ drivers are sized for a 50 fF load, and every data input of the partitions'
 views carries a 320 ps slew limit, so that the top's repair sees the wire.
 The four tiles are one module, so the near tiles get the far tiles' budget.
 In flat timing on the outputs of S9, S10 and S11 the frontier path
-to the east far tile (``frontier_bits[1003]``) meets setup by +50.8 ps
+to the east far tile (``frontier_bits[1003]``) met setup by +50.8 ps, and
+on the outputs of S12, S13 and S14 no frontier path is among the misses
 (run record "Flat timing, SLVT share and utilization", section 5).
 
 2.3 Hold
@@ -379,16 +380,16 @@ supplies at its own supply pins, with the results below.
    ===================  =====  =======  =================================  ====
    Level                Share  Limit    Result                             Run
    ===================  =====  =======  =================================  ====
-   ``dbc_tile``         1%     6.3 mV   VDD 2.3265 % (14.7 mV), VSS        S9
-                                        1.0332 % (6.51 mV), both missed
-   ``dbc_propagation``  1%     6.3 mV   passes on both rails               S10
-   ``dbc_top``          2%     12.6 mV  passes on both rails               S11
+   ``dbc_tile``         1%     6.3 mV   VDD 1.1627 % (7.33 mV, missed),    S12
+                                        VSS passes
+   ``dbc_propagation``  1%     6.3 mV   passes on both rails               S13
+   ``dbc_top``          2%     12.6 mV  VDD 1.1243 %, VSS 1.1149 %         S14
    ===================  =====  =======  =================================  ====
 
 The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW to every 256x64
-SRAM at full access. The power at SS was 65.712 mW for a tile (S9),
-11.575 mW for the propagation partition (S10) and 290.22 mW for the engine
-(S11). These figures are estimates, because the SRAM views are typical only.
+SRAM at full access. The power at SS was 65.844 mW for a tile (S12),
+11.534 mW for the propagation partition (S13) and 302.22 mW for the engine
+(S14). These figures are estimates, because the SRAM views are typical only.
 
 8 Test
 ======
@@ -401,7 +402,8 @@ reset synchronizer (four flops in the top). Chains stay inside one partition
 instance and one clock domain and hold at most 1,200 flops. The flow stitches
 eight chains in each partition, and the top takes each to one ``scan_in`` and
 one ``scan_out`` bit. The chains are listed below with the lengths traced on
-the routed top laid out on tile run P9 and propagation run P10E.
+the partitions of run P12 and the top of run T6 (hand-off scan chain
+description).
 
 .. table:: Scan chains
 
@@ -461,56 +463,63 @@ A run proceeds as follows:
    ``bist_done`` has risen.
 
 The testbench's BIST run ended after 10,283 core cycles with no fail (figure
-of sign-offs S9, S10 and S11), and the same run passed on the final
+of sign-offs S12, S13 and S14), and the same run passed on the final
 netlists of all levels from the time of sign-off S7 (``make gatesim-bist``).
 
 9 Known misses
 ==============
 
-The design is not signed off. The last sign-offs ended with SIGNOFF FAIL for
-the tile (S9, run P11), SIGNOFF OPEN for the propagation partition (S10, run
-P11) and SIGNOFF FAIL for the top (S11, run T5, without its ECO). The misses
-are listed below as recorded.
+The design is not signed off. In the last full sign-offs the tile (S12, run
+P12) and the propagation partition (S13, run P12E) ended SIGNOFF OPEN, and
+the top (S14, run T6, without its ECO, which its judge rejected) ended
+SIGNOFF FAIL on a stale pending row and on its unrecorded figures. Every
+other miss is listed below as it stands in the pending list.
 
 .. table:: Open misses
 
-   ==========================  ================================================================
-   Item                        Miss and run
-   ==========================  ================================================================
-   ``dbc_tile`` slack          setup passes at every corner and mode. Hold -65.7 ps at SS and
-                               -38.6 ps at FF on ``scan_in[7]`` into ``u_chain/far_data[412]``
-                               SI (6 of 14,525 endpoints at SS), S9 on run P11.
-   ``dbc_tile`` electrical     96 pins over the 0.32 ns slew limit at SS (worst
-                               ``scan_out_buffer_1/Y`` 0.499 ns) and ``scan_in[3]`` to ``[7]``
-                               with no port buffer, S9 on run P11.
-   ``dbc_tile`` routing        6 router markers on M4 at the read-data pins 50 and 58 to 63 of
-                               slice 2, after the router's twelfth pass, S9 on run P11.
-   ``dbc_tile`` LVS            2 shorts from those markers (VDD to ``sram_read_data[50]`` and
-                               ``[52]`` of slice 2, ``[58]`` to ``[59]``), S9 on run P11.
-   ``dbc_tile`` IR             static drop 2.33% on VDD and 1.03% on VSS against 1%, S9 on
-                               run P11.
-   ``dbc_propagation`` slack   setup -25.4 ps at SS on 8 of 13,803 endpoints (``u_label_store``)
-                               and -12.3 ps on 8 frontier outputs against the 25% budget. Hold
-                               -77.8 ps at SS and -44.9 ps at FF on ``scan_in[6]`` (8
-                               endpoints), S10 on run P11.
-   ``dbc_propagation``         25 pins over the 0.32 ns slew limit at SS (worst 0.369 ns) and
-   electrical                  ``scan_in[0]`` to ``[7]`` with no port buffer, S10 on run P11.
-   Utilization                 propagation core aspect 0.490 against 0.50 +/- 2% (core 84.672
-                               x 172.8 um), run P11.
-   ``dbc_top`` slack           setup passes. Hold -33.1 ps at FF on 156 of 11,746 endpoints and
-                               -21.2 ps at SS on 11 (worst ``scan_in[5]`` into
-                               ``u_tile_west_far``), S11 on run T5.
-   ``dbc_top`` electrical      177 pins over the 0.32 ns slew limit at SS (worst 0.960 ns) and
-                               ``scan_out[40]`` to ``[43]`` with no port buffer, S11 on run T5.
-   ``dbc_top`` clocks          clock slew 68.6 ps at TT on 1 of 2,810 clock pins against 60 ps,
-                               S11 on run T5.
-   ``dbc_top`` LVS             12 shorts between the top's frontier nets and partition nets in
-                               the band's 1 um end strips, S11 on run T5. The abstracts block
-                               these strips since but have not been rebuilt.
-   ``dbc_top`` levels          fails with the partitions' own runs (S9, S10), S11.
-   Flat timing                 on the outputs of S9, S10 and S11, setup -102.2 ps at SS in
-                               ``func`` and ``bist`` (worst at ``s_axis_tdata[20]``, scan inputs
-                               into the partitions -76.1 ps), hold -41.6 ps at SS and -36.0 ps
-                               at FF (partition reset into the east far tile, broadcast data
-                               into the near tiles, scan inputs).
-   ==========================  ================================================================
+   ================================  ================================================================
+   Item                              Miss and run
+   ================================  ================================================================
+   ``dbc_propagation:slack``         setup -3.2 ps at SS on 2 of 13,803 endpoints (count_q[4] into
+                                     u_merge/visited[300]) and -3.1 ps on 2 frontier outputs against
+                                     the 25% budget (frontier_bits[925]); hold passes; sign-off S13
+                                     on run P12E
+   ``dbc_propagation:electrical``    10 pins over the 0.32 ns slew limit at SS (worst
+                                     u_merge/place7311/A 0.365 ns); every scan input has its port
+                                     buffer; sign-off S13 on run P12E
+   Flat timing                       flat timing on the sign-off outputs of S12, S13 and S14 fails:
+                                     setup -87.3 ps at SS in func and bist (the top's input
+                                     s_axis_tdata[20]; scan inputs into the partitions' first chain
+                                     flops -82.0 ps), hold -42.1 ps at SS and -39.3 ps at FF
+                                     (broadcast and reset registers into the tiles' input registers)
+   ``dbc_top:slack``                 setup passes at every mode and corner; hold -37.9 ps at FF on
+                                     128 of 11,746 endpoints and -35.8 ps at SS on 10 (scan inputs
+                                     into the partitions' scan_in pins, worst scan_in[28] into
+                                     u_tile_east_far scan_in[4]), left by a flow hold repair spent on
+                                     scan-enable pins (run T6, sign-off S14)
+   ``dbc_top:electrical``            39 pins over the 0.32 ns slew limit at SS (worst place9151/A
+                                     0.493 ns); port buffers pass; run T6, sign-off S14
+   ``dbc_top:clocks``                clock slew 84.2 ps at TT on 14 of 2,810 clock pins (worst
+                                     u_broadcast/side_epsilon[41]) against 60 ps; port skew passes;
+                                     run T6, sign-off S14
+   ``dbc_tile:slack``                setup -6.7 ps at SS on 5 of 14,525 endpoints (chain_in_data[295]
+                                     into u_chain/far_data[295]); hold -8.0 ps at FF on 18
+                                     (frontier_valid into u_frontier/incoming_valid) and -1.8 ps at
+                                     SS on 2 (scan_in[5] into word_last SI); sign-off S12 on run P12
+   ``dbc_tile:electrical``           92 pins over the 0.32 ns slew limit at SS (worst input248/A
+                                     0.396 ns: chain_in_data[148] runs 138 um from its east-edge pin
+                                     to the input buffer that the placer put beside its loads),
+                                     sign-off S12 on run P12
+   ``dbc_tile:routing``              7 router markers, M4 shorts to VSS at the east pin edges of the
+                                     mirrored slices 2 and 6 (read data 47, 70, 72 and 34) after the
+                                     router's twelfth pass, sign-off S12 on run P12
+   ``dbc_tile:lvs``                  1 short joining VSS and sram_read_data[47] and [72] of slice 2
+                                     and [34] of slice 6, from those markers, sign-off S12 on run P12
+   ``dbc_tile:ir``                   static drop 1.16% on VDD against 1%, at a core-clock delay
+                                     buffer in the top row (135.1 um, 157.4 um); VSS passes; sign-off
+                                     S12 on run P12 (S9: 2.33% under the slice row, fixed by the
+                                     grid)
+   ``dbc_top:levels``                the partitions' own sign-off runs stay open (tile S12,
+                                     propagation S13), so the top's levels check fails with them;
+                                     sign-off S14
+   ================================  ================================================================

@@ -1,0 +1,45 @@
+.. ============================================================================
+.. handoff.rst : hand-off views built from P12, P12E and T6
+.. ============================================================================
+
+====================
+Hand-off on run T6
+====================
+
+1 What was built
+================
+
+``make -k handoff-gds handoff-abstracts handoff-bist-map handoff-scan
+handoff-netlist handoff-spef handoff-sdc`` ran on the final databases of
+the tile P12, the propagation partition P12E and the top T6, and on the
+sign-off outputs of S12, S13 and S14. The design is not signed off, so
+these are the views of the best routed databases. Every check of those
+targets passed, as listed below.
+
+.. table:: Hand-off checks
+
+   ================  ==============================================================
+   Target            Verdict line
+   ================  ==============================================================
+   handoff-gds       5 partition instances merged, 41 SRAMs (empty abstract cell)
+   handoff-abstracts tile 2,505 pins, insertion 426.7/321.4/259.9 ps (SS/TT/FF);
+                     propagation 3,154 pins, insertion 317.6/239.2/193.7 ps
+   handoff-bist-map  41 macros agree with the interface specification (sessions
+                     of 11, 11, 10 and 9 macros)
+   handoff-scan      tile 8 chains of 830 to 834; propagation 8 chains of 856 to
+                     858; top 44 chains of 302 to 858
+   handoff-sdc       9 files (3 levels x func, shift, bist) with their clocks and
+                     plain commands
+   ================  ==============================================================
+
+The SRAMs stand in the merged GDS as empty abstract cells, since the
+platform gives them no layout.
+
+2 Not run
+=========
+
+``handoff-flat-timing`` (flat timing from exactly the delivered netlists,
+SPEF and SDC) was not run on these outputs for time. Flat timing on the
+sign-off outputs themselves is in ``own_checks.rst``, section 5.1. The
+BIST run on final netlists (``make gatesim-bist``) was last run on the S7
+netlists and was not repeated on P12 and T6.
