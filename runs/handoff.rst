@@ -18,19 +18,19 @@ targets passed, as listed below.
 
 .. table:: Hand-off checks
 
-   ================  ==============================================================
-   Target            Verdict line
-   ================  ==============================================================
-   handoff-gds       5 partition instances merged, 41 SRAMs (empty abstract cell)
-   handoff-abstracts tile 2,505 pins, insertion 426.7/321.4/259.9 ps (SS/TT/FF);
-                     propagation 3,154 pins, insertion 317.6/239.2/193.7 ps
-   handoff-bist-map  41 macros agree with the interface specification (sessions
-                     of 11, 11, 10 and 9 macros)
-   handoff-scan      tile 8 chains of 830 to 834; propagation 8 chains of 856 to
-                     858; top 44 chains of 302 to 858
-   handoff-sdc       9 files (3 levels x func, shift, bist) with their clocks and
-                     plain commands
-   ================  ==============================================================
+   ==================  ==============================================================
+   Target              Verdict line
+   ==================  ==============================================================
+   handoff-gds         5 partition instances merged, 41 SRAMs (empty abstract cell)
+   handoff-abstracts   tile 2,505 pins, insertion 426.7/321.4/259.9 ps (SS/TT/FF);
+                       propagation 3,154 pins, insertion 317.6/239.2/193.7 ps
+   handoff-bist-map    41 macros agree with the interface specification (sessions
+                       of 11, 11, 10 and 9 macros)
+   handoff-scan        tile 8 chains of 830 to 834; propagation 8 chains of 856 to
+                       858; top 44 chains of 302 to 858
+   handoff-sdc         9 files (3 levels x func, shift, bist) with their clocks and
+                       plain commands
+   ==================  ==============================================================
 
 The SRAMs stand in the merged GDS as empty abstract cells, since the
 platform gives them no layout.
