@@ -650,8 +650,9 @@ from the same files, so the run redid their GDS streams, reports and views,
 signed them off (tile 06:40, propagation 06:44), built the top T6 from
 synthesis with its ECO beside those sign-offs, and signed it off (S14,
 ended 09:05:32, 2 h 53 min after the start). It then went on to its own
-checks (scan chains and shift, reset simulation, flat timing, SLVT share,
-utilization), which had not ended when this record was written; the same
+checks. Scan chains and shift passed on all three levels and the reset
+simulation on RTL and netlists; its flat timing, SLVT share and
+utilization had not ended when this record was written, and the same
 checks were run by hand on the same outputs (``runs/scan.rst``,
 ``runs/own_checks.rst``, ``runs/utilization_p12.txt``,
 ``runs/slvt_share_p12.txt``).

@@ -187,8 +187,11 @@ databases of P12, with the scan inputs now buffered at their pins. Every
 chain traced to its port (tile 8 chains of 830 to 834 flops, 6,668 scan
 flops; propagation 8 chains of 856 to 858 flops, 6,862 scan flops), and the
 shift passed on every chain of both levels (``SCAN SHIFT PASS``, 962 cycles
-at 10 ns for the tile). The top of this pass (T6) was not shifted by hand;
-``make signoff`` runs the check on every level at its end.
+at 10 ns for the tile). Inside ``make signoff`` (``layout.rst``, section
+20) the same checks then passed on all three levels, the top T6 with all 44
+chains in 986 cycles at 10 ns through the partitions' netlists, and the
+four-state reset simulation passed on the RTL and on the final netlists
+(``RESET SIM PASS`` twice).
 
 6 Not run
 =========
