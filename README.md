@@ -53,7 +53,8 @@ signed off again with `--record` (S12, S13). Records are in `runs/layout.rst`
   next build.
 - own checks on P12 and T6: utilization passes (propagation aspect 0.492
   now inside 0.50 +/- 2%), SLVT share passes (engine 14.1% of 236,084
-  cells), scan shift passes on both partitions; flat timing fails by -87.3 ps setup at
+  cells), scan shift passes on every chain of all three levels and the
+  reset simulation on RTL and netlists; flat timing fails by -87.3 ps setup at
   SS and -42.1 ps / -39.3 ps hold at SS / FF (`runs/flat_timing_p12.txt`).
 
 The routed-database ECO was rejected by its judge on the tile (setup
@@ -81,7 +82,7 @@ their names.
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
 | Coverage | 90% of lines and branches | passes at every level | S12, S13 |
 | Mutants | 26 of 30 and 14 of 20 | passes at every level | S12, S13 |
-| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on the P12 partitions | `runs/scan.rst` |
+| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on every chain of P12 and T6 | `runs/scan.rst` |
 | Static IR drop | 1% in a partition, 2% at the top | tile 1.16% VDD (miss), VSS passes; propagation passes; top 1.12% VDD, 1.11% VSS (pass) | S12, S13, S14 |
 | DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 7 router markers and 1 LVS short; top passes both | S12, S13, S14 |
 | SLVT share | at most 32% of cells | tile 14.4%, propagation 12.6%, top 15.7%, engine 14.1% of 236,084 cells | `runs/slvt_share_p12.txt` |
@@ -148,7 +149,8 @@ Open (each with its figure in `signoff/pending`):
   paths).
 - `make signoff` of this pass ran from a fresh clone with the build cache,
   so the partitions' layout came from the stages built just before it; its
-  own checks at the end were not waited for (see `runs/layout.rst`,
+  flat timing, SLVT share and utilization steps had not ended at the time
+  of writing and were run by hand on the same outputs (`runs/layout.rst`,
   section 20). `make handoff` ran on these outputs except its flat timing
   step, and no release has been made.
 
