@@ -12,6 +12,14 @@ source $::env(DBC_FLOW)/common/eco_figures.tcl
 
 load_design 6_1_fill.odb 6_1_fill.sdc
 set eco [dbc_eco_figures 6_1_fill]
+
+# The ECO's worst paths and slews, kept for diagnosis whatever the verdict
+# (the tile's and the top's ECOs extracted far worse than they estimated,
+# runs P12 and T6)
+set report $::env(REPORTS_DIR)/6_eco_judge.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $report
+report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 set handle [open $::env(RESULTS_DIR)/5_route_figures.txt]
 set routed [read $handle]
 close $handle
@@ -32,6 +40,7 @@ foreach figure {slew cap} {
 }
 if {[llength $worse]} {
   utl::warn FLW 996 "ECO worse in [join $worse {, }]: the routed database is kept."
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco_rejected.odb
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 } else {
