@@ -29,28 +29,28 @@ has been routed yet, so there is no DRC count.
    P6E    dbc_propagation   2      ECO         -132.1    -1,069.7   +4.9       0         0           0.46    14,930 (86.4 x 172.8)
    P7     dbc_tile          2      5_2 stop    n/a       n/a        -52.2 *    2         not routed  0.52    33,135 (229.0 x 144.7)
    T2     dbc_top           2      6_final     +15.7     0          -63.7      0         0           n/a     246,316 (1,086.0 x 226.8)
-   P8     dbc_tile          2      6_final     -580.0    -163,230   -105.9     2 (allowed)  4       0.52    33,135 (229.0 x 144.7)
+   P8     dbc_tile          2      6_final     -580.0    -163,230   -105.9     2 *       4           0.52    33,135 (229.0 x 144.7)
    T2E    dbc_top           2      ECO         -49.3     -87.5      -48.5      0         0           n/a     246,316 (1,086.0 x 226.8)
-   P9     dbc_tile          2      6_final     -564.5    -141,450   -105.9     2 (allowed)  35      0.52    33,135 (229.0 x 144.7)
+   P9     dbc_tile          2      6_final     -564.5    -141,450   -105.9     2 *       35          0.52    33,135 (229.0 x 144.7)
    P10    dbc_propagation   2      6_final     -48.8     -93.1      +2.4       0         0           0.46    14,930 (86.4 x 172.8)
    P10E   dbc_propagation   2      ECO         -115.3    -758.2     see S4     0         0           0.46    14,930 (86.4 x 172.8)
    T3     dbc_top           2      6_final     -199.6    -727.6     -21.6      0         0           n/a     246,316 (1,086.0 x 226.8)
-   P9E    dbc_tile          2      ECO stop    +1.2 *    n/a        -6.3 *     2 (allowed)  1,430   0.52    33,135 (229.0 x 144.7)
+   P9E    dbc_tile          2      ECO stop    +1.2 *    n/a        -6.3 *     2 *       1,430       0.52    33,135 (229.0 x 144.7)
    T4     dbc_top           2      6_final     -33.7     -663.2     -35.7      0         0           0.65    246,316 (1,086.0 x 226.8)
    T4E    dbc_top           2      ECO         -1.1      -2.2       -36.8      0         0           0.65    246,316 (1,086.0 x 226.8)
-   A      dbc_tile          2      5_1 stop    n/a       n/a        n/a       2,004 +   not routed  0.54    31,845 (204.8 x 155.5)
-   B      dbc_tile          2      5_1 stop    n/a       n/a        n/a       2,035 +   not routed  0.54    31,845 (204.8 x 155.5)
-   C      dbc_tile          2      5_1 stop    n/a       n/a        n/a       1,917 +   not routed  0.54    31,845 (204.8 x 155.5)
-   D      dbc_tile          2      5_1 stop    n/a       n/a        n/a       92 +      not routed  0.54    31,845 (204.8 x 155.5)
-   E      dbc_tile          2      5_1_grt     +0.3      0          -49.4 *   0         not routed  0.536   31,845 (204.8 x 155.5)
-   F      dbc_tile          2      5_1_grt     +0.4      0          -72.6 *   0         not routed  0.54    31,845 (204.8 x 155.5)
-   P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4     0         6           0.536   31,845 (204.8 x 155.5)
-   P11    dbc_propagation   2      6_final     -25.5     -120.9     -45.7     0         0           0.474   14,631 (84.7 x 172.8)
-   T5     dbc_top           2      6_final     +37.7     0          -32.8     0         0           n/a     224,223 (987.6 x 226.8)
-   P12    dbc_tile          2      6_final     -12.6     -54.5      -7.9      0         7           0.561   31,845 (204.8 x 155.5)
-   P12    dbc_propagation   2      6_final     -38.6     -131.6     +6.8      0         0           0.515   14,706 (85.1 x 172.8)
-   P12E   dbc_propagation   2      ECO         -3.8      n/a        +7.1      0         0           0.515   14,706 (85.1 x 172.8)
-   T6     dbc_top           2      6_final     +36.3     0          -38.2     0         0           0.69    224,075 (988.0 x 226.8)
+   A      dbc_tile          2      5_1 stop    n/a       n/a        n/a        2,004 +   not routed  0.54    31,845 (204.8 x 155.5)
+   B      dbc_tile          2      5_1 stop    n/a       n/a        n/a        2,035 +   not routed  0.54    31,845 (204.8 x 155.5)
+   C      dbc_tile          2      5_1 stop    n/a       n/a        n/a        1,917 +   not routed  0.54    31,845 (204.8 x 155.5)
+   D      dbc_tile          2      5_1 stop    n/a       n/a        n/a        92 +      not routed  0.54    31,845 (204.8 x 155.5)
+   E      dbc_tile          2      5_1_grt     +0.3      0          -49.4 *    0         not routed  0.536   31,845 (204.8 x 155.5)
+   F      dbc_tile          2      5_1_grt     +0.4      0          -72.6 *    0         not routed  0.54    31,845 (204.8 x 155.5)
+   P11    dbc_tile          2      6_final     -7.6      -7.6       -37.4      0         6           0.536   31,845 (204.8 x 155.5)
+   P11    dbc_propagation   2      6_final     -25.5     -120.9     -45.7      0         0           0.474   14,631 (84.7 x 172.8)
+   T5     dbc_top           2      6_final     +37.7     0          -32.8      0         0           n/a     224,223 (987.6 x 226.8)
+   P12    dbc_tile          2      6_final     -12.6     -54.5      -7.9       0         7           0.561   31,845 (204.8 x 155.5)
+   P12    dbc_propagation   2      6_final     -38.6     -131.6     +6.8       0         0           0.515   14,706 (85.1 x 172.8)
+   P12E   dbc_propagation   2      ECO         -3.8      n/a        +7.1       0         0           0.515   14,706 (85.1 x 172.8)
+   T6     dbc_top           2      6_final     +36.3     0          -38.2      0         0           0.69    224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -91,7 +91,8 @@ and the run did not land. T4 is the top laid out again with each
 partition's scan pins under it and denser M7 straps; its setup and hold are
 the sign-off run S7, and T4E's those of the partial run S8; their
 utilization is the flow's final report (design area 160,617 um2, 65%).
-Runs A to F are tile floorplans at 1.3:1 judged at global route; their
+The overflow of P8, P9 and P9E marked * is what global routing left with
+its congestion allowance. Runs A to F are tile floorplans at 1.3:1 judged at global route; their
 overflow marked + is the count of congested gcells at the last report of a
 route that did not converge and was stopped, and their setup and hold are
 the repair's own figures after global routing, with the flow's constraints
