@@ -27,7 +27,8 @@ laid out both partitions again (P12) and the top on their views (T6), all
 from one `make signoff` on a fresh clone of commit e2af937 that reused the
 build cache's stages whose inputs had not changed; the partitions were then
 signed off again with `--record` (S12, S13). Records are in `runs/layout.rst`
-(sections 17 to 19), `runs/runs.rst`, `runs/signoff/` and `signoff/pending`.
+(sections 17 to 21), `runs/runs.rst`, `runs/handoff.rst`, `runs/signoff/` and
+`signoff/pending`.
 
 - tile, S12 on run P12: SIGNOFF OPEN, 23 checks pass. Static IR went from
   2.33% to 1.16% on VDD (VSS passes) once the grid reached the last rail
@@ -40,8 +41,8 @@ signed off again with `--record` (S12, S13). Records are in `runs/layout.rst`
   (LVS, DRC, IR, hold, port buffers, bench, gate-level simulation,
   equivalence and mutants among them). Open: setup -3.2 ps on 2 register
   paths and -3.1 ps on 2 frontier outputs, 10 slew pins.
-- top, T6 on the P12 views: sign-off S14 (inside `make signoff`): 23 checks pass, setup at
-  every mode and corner, DRC, LVS (the 12 shorts of S11 are gone with the
+- top, T6 on the P12 views, sign-off S14 (inside `make signoff`): 23
+  checks pass, setup at every mode and corner, DRC, LVS (the 12 shorts of S11 are gone with the
   blocked band end strips), IR (1.12% VDD, 1.11% VSS against 2%), routing,
   port buffers and port skew among them. Its verdict is FAIL only on a
   pending row that no longer failed (LVS, since removed) and on `record`,
@@ -61,7 +62,10 @@ The routed-database ECO was rejected by its judge on the tile (setup
 -10.0 to -235.2 ps) and on the top (+36.3 to -401.4 ps, with 129 slew and
 60 capacitance violations) after routing cleanly, and kept on the
 propagation partition (-38.6 to -3.8 ps); its loss on the first two is not
-yet explained. The RTL is frozen (Donnerpass-DBC specification, section
+yet explained (the judge now keeps a rejected database and its worst
+paths). The hand-off views of GDS, abstracts, BIST map, scan chains,
+netlists, SPEF and SDC were built from these outputs and their checks pass
+(`runs/handoff.rst`). The RTL is frozen (Donnerpass-DBC specification, section
 13.1).
 
 ## Targets and results
