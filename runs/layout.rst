@@ -650,12 +650,12 @@ from the same files, so the run redid their GDS streams, reports and views,
 signed them off (tile 06:40, propagation 06:44), built the top T6 from
 synthesis with its ECO beside those sign-offs, and signed it off (S14,
 ended 09:05:32, 2 h 53 min after the start). It then went on to its own
-checks. Scan chains and shift passed on all three levels and the reset
-simulation on RTL and netlists; its flat timing, SLVT share and
-utilization had not ended when this record was written, and the same
-checks were run by hand on the same outputs (``runs/scan.rst``,
-``runs/own_checks.rst``, ``runs/utilization_p12.txt``,
-``runs/slvt_share_p12.txt``).
+checks. Scan chains and shift passed on all three levels, the reset
+simulation on RTL and netlists, SLVT share and utilization passed, and flat
+timing failed with the figures of ``own_checks.rst``, section 5.1 (the same
+checks had also been run by hand on the same outputs). The run ended after
+12,647 s (3 h 31 min) with status 1, since no level reached SIGNOFF PASS and
+flat timing failed.
 
 .. table:: Verdicts of the run
 

@@ -117,7 +117,7 @@ and Python 3 with NumPy.
 | `make handoff` | the delivery folder: merged GDS and its hierarchy check, partition LEF and Liberty with their pin check, BIST macro map checked against the interface specification, scan chain description, level netlists and SPEF, a standalone SDC per level and mode written by the timer, and flat timing from exactly those files; `make handoff-bad` shows each check failing on a bad input |
 | `make gatesim-bist` | the testbench's BIST run on the final netlists of all levels bound together (Verilator, no cell delays) |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks, with its wall time |
-| `make ci` | what `.ci/run` runs (its last run on the machine passed in 1,591 s) |
+| `make ci` | what `.ci/run` runs (exit 0 in 25 min 12 s on a clean clone of this pass with an empty HOME) |
 
 Flow stages are redone when the content of their inputs changes
 (`scripts/stage_stamp.py`), not their dates.
@@ -152,10 +152,9 @@ Open (each with its figure in `signoff/pending`):
 - Flat timing (below the levels' own budgets on the scan-input and broadcast
   paths).
 - `make signoff` of this pass ran from a fresh clone with the build cache,
-  so the partitions' layout came from the stages built just before it; its
-  flat timing, SLVT share and utilization steps had not ended at the time
-  of writing and were run by hand on the same outputs (`runs/layout.rst`,
-  section 20). `make handoff` ran on these outputs except its flat timing
+  so the partitions' layout came from the stages built just before it. It
+  took 12,647 s and ended with status 1 (no level at SIGNOFF PASS, flat
+  timing failing; `runs/layout.rst`, section 20). `make handoff` ran on these outputs except its flat timing
   step, and no release has been made.
 
 The specification is in `doc/specification.rst`, the ports and registers in
