@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(DBC_FLOW)/common/scan_stitch.tcl
+source $::env(DBC_FLOW)/common/port_buffers.tcl
 source $::env(DBC_FLOW)/common/gate.tcl
 
 if {[info exists ::env(DBC_SCAN_ENABLE_FANOUT)]} {

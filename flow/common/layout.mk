@@ -9,7 +9,8 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DBC_FLOW)/common/post_cts.tcl
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
+# Hold repair aims 15 ps past zero (10 left -8.0 ps at FF in the tile, S12)
+export HOLD_SLACK_MARGIN      = 15
 export DBC_BALANCE_CELL       = BUFx4_ASAP7_75t_L
 export DBC_BALANCE_STEP       = 22
 

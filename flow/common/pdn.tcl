@@ -20,6 +20,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# One more M6 pair along the core's north edge where the pitch leaves the
+# top rows more than half a pitch from the last pair: the tile's top row
+# stood 3.1 um from it and read 1.16% of static drop at a clock buffer there
+# (sign-off S12, against at most 0.6% in the rows below).
+set core_box [[ord::get_db_block] getCoreArea]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set core_height [expr {([$core_box yMax] - [$core_box yMin]) / double($unit)}]
+# A VDD and VSS pair spans 0.672 um from its offset
+set last_pair [expr {0.513 + 5.4 * floor(($core_height - 0.672 - 0.513) / 5.4)}]
+set north_gap [expr {$core_height - $last_pair - 0.672}]
+if {$north_gap > 2.7} {
+  set north_pair [expr {$core_height - 0.672 - 0.5}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset $north_pair -number_of_straps 1
+  utl::info FLW 971 [format "North M6 pair at %.3f um in the core (last pair of the pitch at %.3f um, %.3f um below the core's north edge)." \
+    $north_pair $last_pair $north_gap]
+}
+
 # Macro grid
 # M5 straps cross the macros' M4 supply pins. The halo (left, bottom, right,
 # top) also cuts the cell grid's M5 straps short of the macros: with 1 um

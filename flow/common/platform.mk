@@ -49,7 +49,9 @@ export TNS_END_PERCENT        = 100
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DBC_FLOW)/common/global_place_post.tcl
-export SETUP_SLACK_MARGIN     = 0
+# Repair aims 10 ps past zero: the routed partitions' sign-offs read 3 to
+# 7 ps worse than the flow's last estimate (S12 -6.7 ps, S13 -3.2 ps).
+export SETUP_SLACK_MARGIN     = 10
 
 # Stages after placement
 include $(DBC_FLOW)/common/layout.mk

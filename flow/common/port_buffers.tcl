@@ -1,0 +1,61 @@
+# ============================================================================
+# port_buffers.tcl : the flow's port buffers back beside their ports
+# ============================================================================
+#
+# The flow buffers the ports before global placement, so the placer pulls
+# each input buffer to the loads of its net and each output buffer to its
+# driver, and leaves the port net itself as the long wire: it is driven by
+# the constraints' driving cell, out of the repair's reach (sign-off S12:
+# chain_in_data[148] ran 138 um from its pin to input248, 0.396 ns of slew,
+# one of 92 pins over the limit). Each port buffer is moved here to its
+# pin, so that the long wire hangs on a buffer that the repair can size and
+# split. Clock ports have no port buffer.
+
+set block [ord::get_db_block]
+set moved 0
+set farthest 0.0
+set farthest_name ""
+set dbu [$block getDbUnitsPerMicron]
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  # An input port's buffer reads the port net; an output port's buffer
+  # drives it.
+  set direction [$bterm getIoType]
+  if {$direction eq "INPUT" && ![$iterm isInputSignal]} {
+    continue
+  }
+  if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+    continue
+  }
+  if {$direction ni {INPUT OUTPUT}} {
+    continue
+  }
+  if {[$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  dbc_place_at_port $inst $bterm
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_name [$inst getName]
+  }
+  incr moved
+}
+utl::info FLW 970 [format "%d port buffers moved to their pins, farthest %s by %.1f um." \
+  $moved $farthest_name $farthest]
