@@ -97,7 +97,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: report-%
 signoff:
 	@start=$$(date +%s); status=0; rm -rf $(DBC_BUILD)/verdicts; \
 	$(MAKE) -j3 $(addprefix signoff-,$(LEVELS)) || status=1; \
-	$(MAKE) -k checks-sim flat-timing slvt-share utilization || status=1; \
+	$(MAKE) -k checks-sim handoff-flat-timing slvt-share utilization || status=1; \
 	for level in $(LEVELS); do \
 	  if [ -s $(DBC_BUILD)/verdicts/$$level.status ]; then \
 	    echo "$$level: $$(tail -1 $(DBC_BUILD)/verdicts/$$level.log)"; \

@@ -6,22 +6,32 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(DBC_STAGE)
 set corner $::env(CORNERS)
 
-# Constraints without the clock's driving cell
-# write_timing_model counts the clock port's driver into every arc, which
-# makes the view's hold look better than the flat design's.
+# Constraints without driving cells
+# write_timing_model counts a port's driving cell into every arc from that
+# port: the driver's delay left each input's hold constraint about 18 ps
+# short at FF (tile bcast_data[47]: 209.1 ps with it, 226.9 ps without, on
+# the layout of S12), so that the top read hold at the tile's pins better
+# than flat timing did. At the top a real driver stands there. The global
+# derates are kept for the check arcs below.
 set source_sdc [open $::env(RESULTS_DIR)/$stage.sdc]
 set view_sdc [open $::env(RESULTS_DIR)/abstract_$corner.sdc w]
+set derates {}
 while {[gets $source_sdc line] >= 0} {
-  if {[regexp {^set_driving_cell} $line] && [regexp {core_clk|fabric_clk} $line]} {
-    regsub -all {\m(core_clk|fabric_clk)\M} $line {} line
-    if {[regexp {get_ports \{\s*\}} $line]} {
-      continue
-    }
+  if {[regexp {^set_driving_cell} $line]} {
+    continue
+  }
+  if {[regexp {^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]} {
+    dict set derates $side $factor
   }
   puts $view_sdc $line
 }
 close $source_sdc
 close $view_sdc
+foreach side {early late} {
+  if {![dict exists $derates $side]} {
+    utl::error FLW 964 "No global $side derate in $stage.sdc."
+  }
+}
 
 load_design $stage.odb abstract_$corner.sdc
 set spef $::env(RESULTS_DIR)/$stage.spef
@@ -98,6 +108,71 @@ if {$clock_tree_built} {
   if {![regsub {(pin\s*\(\s*"?core_clk"?\s*\)\s*\{)} $text "\\1$arcs" text]} {
     utl::error FLW 962 "No core_clk pin in $lib_file."
   }
+
+  # Derates on the check arcs
+  # write_timing_model ignores derates (the tile's view came out the same
+  # with and without them), while the top derates only the view's delay
+  # arcs. A setup or hold check inside the partition reads the capture
+  # clock early or late, so each check arc gets the derate's share of the
+  # insertion delay: hold (late - 1) x insertion, setup (1 - early) x
+  # insertion.
+  set hold_shift [expr {([dict get $derates late] - 1.0) * $value}]
+  set setup_shift [expr {(1.0 - [dict get $derates early]) * $value}]
+  set shifted {}
+  set group {}
+  set depth 0
+  set checks 0
+  foreach line [split $text "\n"] {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        set joined [join $group "\n"]
+        if {[regexp {related_pin\s*:\s*"core_clk"} $joined] &&
+            [regexp {timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $joined -> check]} {
+          set shift [expr {$check eq "hold" ? $hold_shift : $setup_shift}]
+          set inside 0
+          set moved {}
+          foreach entry $group {
+            if {[regexp {values\(} $entry]} {
+              set inside 1
+            }
+            if {$inside} {
+              set out ""
+              set rest $entry
+              while {[regexp -indices -- {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $rest span]} {
+                lassign $span first last
+                set number [string range $rest $first $last]
+                append out [string range $rest 0 [expr {$first - 1}]] [format %.5f [expr {$number + $shift}]]
+                set rest [string range $rest [expr {$last + 1}] end]
+              }
+              set entry $out$rest
+              if {[regexp {\);} $entry]} {
+                set inside 0
+              }
+            }
+            lappend moved $entry
+          }
+          set group $moved
+          incr checks
+        }
+        lappend shifted {*}$group
+      }
+      continue
+    }
+    lappend shifted $line
+  }
+  set text [join $shifted "\n"]
+  if {$checks == 0} {
+    utl::error FLW 965 "No setup or hold arc on core_clk in $lib_file."
+  }
+  utl::info FLW 966 [format "%d check arcs derated in the %s view: hold +%.2f, setup +%.2f %s." \
+    $checks $corner $hold_shift $setup_shift $unit]
   set handle [open $lib_file w]
   puts -nonewline $handle $text
   close $handle

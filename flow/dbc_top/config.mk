@@ -67,6 +67,12 @@ export CAP_MARGIN             = 20
 export CTS_CLUSTER_SIZE       = 10
 export CTS_CLUSTER_DIAMETER   = 15
 
+# The tree builder's clusters still sprawled: 24 of 282 leaf nets spanned
+# more than 40 um (run T6, up to 153 um, clock slew 84.2 ps at TT in S14).
+# Leaves are split after the tree, before the shared post-tree steps.
+export DBC_LEAF_SPAN          = 40
+export POST_CTS_TCL           = $(DBC_FLOW)/dbc_top/post_cts.tcl
+
 # ============================================================================
 # Scan
 # ============================================================================
