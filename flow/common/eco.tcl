@@ -71,7 +71,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Input port buffers
 # Scan stitching after the placer's port buffering joined scan_in ports
 # straight to the first flop of their chains (port_buffers in the tile's
@@ -105,7 +104,14 @@ utl::info FLW 983 "$input_buffers input ports buffered."
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+
+# The delay cells HB1xp67 to HB4xp67 are freed for the hold repair alone:
+# freed for the slew and setup repair too, they served as slow buffers
+# (an HB1xp67 of 136 ps on the propagation partition's worst path, S13).
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $hold_cells
 
 # Port buffers
 # Scan stitching after placement joined the top's own scan_out ports 41 and
