@@ -20,3 +20,12 @@ export DBC_BALANCE_STEP       = 22
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose $(DBC_GRT_ARGS)
 export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYPICAL_VIEWS)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Levels whose port buffers move to their pins after global placement
+# (port_buffers.tcl)
+export DBC_PORT_BUFFER_LEVELS = dbc_tile
+

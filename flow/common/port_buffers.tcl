@@ -11,6 +11,15 @@
 # pin, so that the long wire hangs on a buffer that the repair can size and
 # split. Clock ports have no port buffer.
 
+# Only the levels in DBC_PORT_BUFFER_LEVELS: the propagation partition's
+# chain pins stand packed in its south-west corner, and with their port
+# buffers moved there global routing overflowed by 232 in that corner
+# (run P13), where the placer's spread had routed.
+if {[lsearch $::env(DBC_PORT_BUFFER_LEVELS) $::env(DESIGN_NAME)] < 0} {
+  utl::info FLW 972 "Port buffers left where the placer put them."
+  return
+}
+
 set block [ord::get_db_block]
 set moved 0
 set farthest 0.0
