@@ -20,6 +20,16 @@ if {[lsearch $::env(DBC_PORT_BUFFER_LEVELS) $::env(DESIGN_NAME)] < 0} {
   return
 }
 
+# A level can name the ports whose buffers move (DBC_PORT_BUFFER_PORTS,
+# glob patterns). The tile moves its row-chain and scan-out buffers only:
+# with its frontier buffers moved as well into the 8.64 um west gap beside
+# the slice row, the global route after the hold repair did not finish in
+# an hour (run P13).
+set patterns {*}
+if {[info exists ::env(DBC_PORT_BUFFER_PORTS)]} {
+  set patterns $::env(DBC_PORT_BUFFER_PORTS)
+}
+
 set block [ord::get_db_block]
 set moved 0
 set farthest 0.0
@@ -27,6 +37,15 @@ set farthest_name ""
 set dbu [$block getDbUnitsPerMicron]
 
 foreach bterm [$block getBTerms] {
+  set listed 0
+  foreach pattern $patterns {
+    if {[string match $pattern [$bterm getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    continue
+  }
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
