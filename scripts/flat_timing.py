@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import concurrent.futures
 import subprocess
 import sys
 
@@ -43,6 +44,7 @@ def arguments():
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--jobs", type=int, default=1, help="sessions run side by side")
     return parser.parse_args()
 
 
@@ -134,27 +136,30 @@ def main():
     misses = []
     figures = []
     worst_boundary = {}
-    for mode in options.modes:
-        for corner in options.corners:
-            lines, log_path = run_session(options, mode, corner)
-            annotation, slack, boundary = parse_session(lines, log_path, mode, corner)
+    sessions = [(mode, corner) for mode in options.modes for corner in options.corners]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        runs = [pool.submit(run_session, options, mode, corner) for mode, corner in sessions]
+        outputs = [run.result() for run in runs]
 
-            for level in LEVELS:
-                missing, partial = annotation[level]
-                print(f"{mode:5s} {corner}  parasitics {level:18s} unannotated {missing}, partial {partial}")
-                if missing or partial:
-                    misses.append(f"{level} has {missing} unannotated and {partial} partly annotated nets"
-                                  f" at {corner}")
-            for check, (wns, tns) in slack.items():
-                print(f"{mode:5s} {corner}  {check:5s} WNS {wns:+9.1f} ps  TNS {tns:+11.1f} ps")
-                figures.append(f"{check} {mode} {corner} {wns:+.1f}/{tns:+.1f}")
-                if wns < 0:
-                    misses.append(f"{check} in {mode} at {corner} {wns:+.1f} ps")
-            for (check, level), (value, start, end) in boundary.items():
-                print(f"{mode:5s} {corner}  {check:5s} through {level:18s} {value:+9.1f} ps  {start} -> {end}")
-                key = (check, corner)
-                if key not in worst_boundary or value < worst_boundary[key][0]:
-                    worst_boundary[key] = (value, level, mode)
+    for (mode, corner), (lines, log_path) in zip(sessions, outputs):
+        annotation, slack, boundary = parse_session(lines, log_path, mode, corner)
+
+        for level in LEVELS:
+            missing, partial = annotation[level]
+            print(f"{mode:5s} {corner}  parasitics {level:18s} unannotated {missing}, partial {partial}")
+            if missing or partial:
+                misses.append(f"{level} has {missing} unannotated and {partial} partly annotated nets"
+                              f" at {corner}")
+        for check, (wns, tns) in slack.items():
+            print(f"{mode:5s} {corner}  {check:5s} WNS {wns:+9.1f} ps  TNS {tns:+11.1f} ps")
+            figures.append(f"{check} {mode} {corner} {wns:+.1f}/{tns:+.1f}")
+            if wns < 0:
+                misses.append(f"{check} in {mode} at {corner} {wns:+.1f} ps")
+        for (check, level), (value, start, end) in boundary.items():
+            print(f"{mode:5s} {corner}  {check:5s} through {level:18s} {value:+9.1f} ps  {start} -> {end}")
+            key = (check, corner)
+            if key not in worst_boundary or value < worst_boundary[key][0]:
+                worst_boundary[key] = (value, level, mode)
 
     for (check, corner), (value, level, mode) in sorted(worst_boundary.items()):
         figures.append(f"boundary {check} {corner} {value:+.1f} ({level}, {mode})")

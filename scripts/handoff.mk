@@ -150,7 +150,7 @@ handoff_flat_timing = $(PYTHON_EXE) $(DBC_ROOT)/scripts/flat_timing.py --layout 
 
 handoff-flat-timing: handoff-sdc
 	$(call handoff_flat_timing,$(HANDOFF_DIR)) --reports $(HANDOFF_DIR)/flat_timing \
-	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $(HANDOFF_DIR)/flat_timing.txt 2>&1; \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --jobs 3 > $(HANDOFF_DIR)/flat_timing.txt 2>&1; \
 	  status=$$?; cat $(HANDOFF_DIR)/flat_timing.txt; exit $$status
 
 # ============================================================================
