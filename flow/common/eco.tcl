@@ -102,14 +102,22 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 983 "$input_buffers input ports buffered."
 
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+
+# The delay cells HB1xp67 to HB4xp67 are freed for the hold repair alone:
+# freed for the slew and setup repair too, they served as slow buffers
+# (an HB1xp67 of 136 ps on the propagation partition's worst path, S13).
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $hold_cells
+
 # Port buffers
 # Scan stitching after placement joined the top's own scan_out ports 41 and
 # 42 straight to the last gate of their chains (port_buffers in the top's
 # sign-off run S6). Each output port whose driver is not a buffer gets one
-# beside the port, and so does each whose buffer stands more than 20 um
-# away: a BUFx24 that the repair had placed 38.8 um from frontier_bits[925]
-# drove the 50 fF port load over that wire with 102.9 ps of delay, and the
-# propagation partition's output budget was 7.4 ps short (sign-off S15).
+# beside the port.
 set port_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
@@ -126,31 +134,17 @@ foreach bterm [$block getBTerms] {
   if {[llength $drivers] != 1} {
     continue
   }
-  set driver [[lindex $drivers 0] getInst]
-  set master [$driver getMaster]
-  lassign [$bterm getFirstPinLocation] found x y
-  lassign [$driver getLocation] driver_x driver_y
-  set reach [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
-  if {[$master isBlock] || ([regexp {^(BUF|HB|TIE)} [$master getName]] && $reach <= 20.0)} {
+  set master [[[lindex $drivers 0] getInst] getMaster]
+  if {[$master isBlock] || [regexp {^(BUF|HB|TIE)} [$master getName]]} {
     continue
   }
+  lassign [$bterm getFirstPinLocation] found x y
   insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  utl::info FLW 991 [format "Buffer added at output port %s, driven by %s %.1f um away." [$bterm getName] [$master getName] $reach]
+  utl::info FLW 991 "Buffer added at output port [$bterm getName], driven by [$master getName]."
   incr port_buffers
 }
 utl::info FLW 992 "$port_buffers output ports buffered."
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-
-# The delay cells HB1xp67 to HB4xp67 are freed for the hold repair alone:
-# freed for the slew and setup repair too, they served as slow buffers
-# (an HB1xp67 of 136 ps on the propagation partition's worst path, S13).
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use $hold_cells
 
 # Legalisation
 # Only new cells and cells of a new size move, so that the nets of the
