@@ -48,7 +48,7 @@ DBC_TOP_VIEWS = $(foreach level,dbc_tile dbc_propagation,$(addprefix $(DBC_BUILD
 
 # Levels whose global route is the project's own step, run ahead of the
 # flow's detailed routing
-DBC_OWN_GRT := dbc_tile
+DBC_OWN_GRT :=
 dbc_grt = $(if $(filter $(1),$(DBC_OWN_GRT)),$(call dbc_orfs,$(1)) cts && \
   { [ $(DBC_BUILD)/$(1)/results/5_1_grt.odb -nt $(DBC_BUILD)/$(1)/results/4_1_cts.odb ] || \
   $(call dbc_run,$(1),$(DBC_ROOT)/flow/common/global_route.tcl,5_1_grt); } &&)

@@ -26,6 +26,8 @@ export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(DBC_MACRO_LIBS) $(DBC_TYP
 # ============================================================================
 
 # Levels whose port buffers move to their pins after global placement
-# (port_buffers.tcl)
-export DBC_PORT_BUFFER_LEVELS = dbc_tile
+# (port_buffers.tcl). None: the tile's chain pins, with their 2,061
+# buffers beside them, overfilled M4 there after the hold repair (run P13c),
+# as the propagation partition's corner did (run P13).
+export DBC_PORT_BUFFER_LEVELS =
 

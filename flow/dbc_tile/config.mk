@@ -38,10 +38,6 @@ export DBC_MACRO_GRID_HALO    = 1.0 0.0 1.0 1.0
 
 export PLACE_DENSITY          = 0.62
 
-# Port buffers moved to their pins after global placement: the row chain's
-# and the scan outputs', along the chain span (port_buffers.tcl)
-export DBC_PORT_BUFFER_PORTS  = chain_in_* row_out_* scan_out*
-
 # Hold repair to 10 ps past zero, as in P12: at 15 ps the repair after the
 # tree and on global routes added 2,031 buffers on the frontier inputs, and
 # the global route after it did not finish in an hour (run P13)
