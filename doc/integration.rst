@@ -211,8 +211,13 @@ pin that much earlier.
 
 The tolerance holds at SS and FF and keeps two partitions within the 20 ps
 of section 2.3. The top's SRAMs may be clocked ahead of their drivers and
-are not part of A. The views are written without a driving cell on the clock
-port, so their arcs start at the pin. Sign-off checks only the skew among
+are not part of A. The views are written without any driving cell, so that
+every arc starts at its pin: with the constraints' driving cell on the data
+inputs, a tile's hold constraint at FF came out 17.7 ps smaller, since the
+driver's delay was counted into the arc. The view writer ignores derates,
+while the top derates only a view's delay arcs, so each setup and hold arc
+of a view carries 5% of the insertion delay L in addition (13.0 ps at FF,
+21.3 ps at SS on the tile of S12). Sign-off checks only the skew among
 each level's own port registers (passes at the top in S11), so the targets
 between levels are checked by flat timing alone. On the outputs of S7 the
 partitions' registers were clocked 95 to 140 ps after the top's own at SS

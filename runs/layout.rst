@@ -683,3 +683,129 @@ design,bench,size,structure,placement,parasitics,corners,slack,power,routing,goa
 same scan-input hold, and wrote 15 figures to ``runs/signoff.csv`` (top
 cell area 2,815.9 um2, power 302.22 mW, wire length 515,870 um, setup
 +36.4 ps, hold -37.9 ps). The top's full verdict stays that of S14.
+
+22 Causes found on the outputs of S12 to S14
+=============================================
+
+Before the next build the outputs of S12, S13 and S14 were read for the
+causes of the remaining misses. Each finding below names the probe that
+showed it; the fixes went into the flow before run P13.
+
+**Partition views, hold at the top.** Flat timing read hold at FF of
+-39.3 ps from ``u_broadcast/bcast_data[111]`` to the tile's
+``word_data[47]``, where the top, reading the tile's fast view, read
+-5.5 ps for the same path (STA on the top's sign-off layout with its
+constraints). The tile pin's clock arrived at 285.4 ps and the view gave a
+hold constraint of 209.1 ps; flat timing put the register's clock 276 ps
+behind the pin and needed 236.6 ps from the pin. Writing the view again on
+the S12 layout: without any ``set_driving_cell`` in its constraints the
+constraint became 226.9 ps (the driving cell's 22.6 ps at the tile's input
+had been counted into the arc), and the view came out the same with
+derates changed or removed (``write_timing_model`` ignores derates, while
+the top derates only the view's delay arcs). ``abstract.tcl`` now drops
+every ``set_driving_cell`` from the view's constraints and adds the
+derate's share of the insertion delay to each check arc (hold
+(late - 1) x insertion, setup (1 - early) x insertion: 13.0 ps at FF on
+the S12 layout), which gives 239.9 ps against the 236.6 ps of flat timing.
+
+**Flat timing's port budgets.** Flat timing failed setup by 87.3 ps at the
+top input ``s_axis_tdata[20]``, on a path that the top's own sign-off met.
+``make flat-timing`` read the top's constraints in the flat session, where
+the mean clock arrival of the port budgets is taken over every register of
+the engine, the partitions' included, and so counted the top's port
+budgets from a later reference. The standalone SDC that the timer writes
+from the top's session (``make handoff-sdc``) refers each budget to the top
+register that its sign-off uses. Flat timing from those files on the same
+S12 to S14 outputs (func, SS): setup +5.4 ps, hold -70.0 ps, the hold on
+the scan inputs into the tiles that T6's hold repair left (section 19).
+``make signoff`` now runs ``handoff-flat-timing``.
+
+**Delay cells as buffers.** The propagation partition's worst setup path
+in S13 passed a hold delay cell on ``count_q[4]`` (128.8 ps) and an
+``HB1xp67`` named ``load_slew13672`` (136.3 ps): the slew repair after the
+tree had picked a delay cell as a buffer, since ``post_cts.tcl`` freed the
+delay cells before every repair. They are now freed for the hold repair
+alone, after the tree and in the ECO.
+
+**Top clock leaves.** The tree builder was given leaf clusters of at most
+15 um, yet on T6's ``4_cts`` 24 of 282 leaf nets spanned more than 40 um,
+up to 153 um (``clknet_leaf_183_core_clk_regs``, whose buffer stood 90 um
+from ``u_broadcast/side_epsilon[41]``, the pin at 84.2 ps of clock slew in
+S14); none of those registers moved after the tree. ``leaf_split.tcl``
+bisects such a leaf until each group spans at most 40 um and gives each
+further group a copy of the leaf buffer on the same parent net (on T6's
+tree: 24 leaves split, 38 buffers added).
+
+**Tile port nets and IR.** Input port buffers stand where the placer put
+them after the flow buffered the ports ahead of global placement
+(``input248`` 138 um from its pin). ``port_buffers.tcl`` moves them to
+their pins after global placement, on the tile only (P13: 2,502 moved,
+the farthest 198.5 um; on the propagation partition the same step packed
+3,152 buffers into the corner that holds its chain pins and global routing
+overflowed by 232 there, so that partition keeps the placer's spread). The
+tile's worst drop in S12 was in its top row, 3.1 um from the last M6 pair
+of the 5.4 um pitch; ``pdn.tcl`` adds one M6 pair 0.5 um below a
+partition's north core edge where that gap exceeds half a pitch (tile:
+pair at 154.348 um in the core, propagation at 171.628 um).
+
+23 Partitions P13
+=================
+
+Both partitions were laid out again from synthesis with the fixes of
+section 22, the tile on seven threads and the propagation partition on
+eight, side by side.
+
+**Propagation partition.** The first attempt moved every port buffer to
+its pin and global routing overflowed by 232, all within 20 um of the
+south-west corner where the chain pins stand (``congestion.rpt``: 159
+gcells, ``chain0_data`` nets among their sources); the step is now limited
+to the tile. The second attempt (P13) routed globally with no overflow.
+After the tree the hold repair inserted 4,575 buffers (+8.1% area), after
+global routing 300 more, and setup stood at -16.3 ps on the frontier
+outputs. Detailed routing took 48 minutes and ended with no violation.
+The ECO read the routed database at setup -32.7 ps (SS) and hold +10.8 ps
+(FF) with 30 slew pins, and its judge read -10.1 ps, +10.5 ps and none on
+the extracted result, so it was kept (P13E). Sign-off S15 on P13E: 26
+checks pass, electrical among them (its pending row is stale), and slack
+is open only on the output budget of five frontier outputs, worst
+``frontier_bits[925]`` at -7.4 ps. Its path ends in 102.9 ps of port wire
+behind a ``BUFx24`` that the repair placed 38.8 um from the pin, with the
+port's 50 fF load at the far end.
+
+**Tile.** The first attempt (P13) moved 2,502 port buffers to their pins.
+After the tree the hold repair could not mend the frontier inputs
+(``u_frontier/incoming_bits[139]`` stayed at -56.0 ps through 4,600
+iterations, RSZ-0064), and the repair on global routes then inserted
+2,031 hold buffers there (hold margin 15 ps). The flow's incremental
+global route after that repair ran for more than 40 minutes on one core
+(a stack sample showed ``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::updateDirtyRoutes``) and was stopped. The second attempt
+(P13b) moved only the row-chain and scan-out buffers (2,061) and went back
+to a hold margin of 10 ps. Its repair on global routes inserted 1,388 hold
+buffers and left -13.4 ps on ``incoming_bits[255]``, and the incremental
+route after it again ran past 40 minutes. A probe on the same database
+routed the repaired tile from scratch in 49 s. The project's global-route
+step now routes, repairs on that route, and routes every net again. In
+P13c the second route left an overflow of 50 (49 on M4) and was kept with
+``-allow_congestion``, and the estimate on it read setup -244.9 ps and
+hold -43.9 ps, against +10.0 ps that the repair had read on the first
+route.
+Detailed routing of P13c took 45 minutes and stopped after its twelfth
+pass with 8 markers, all M4 shorts at the pin edge of the mirrored slice
+2 (read data 47, 52, 60 and 64, against VDD, VSS and the macro). The ECO
+step read the routed tile at setup -170.6 ps (SS), hold -25.0 ps (FF), 434
+slew pins and one capacitance pin, against -12.6 ps and -7.9 ps on P12;
+the ECO was stopped there. The chain-pin buffers are the common cause of
+P13b and P13c: the gcell that stayed overfilled in every route after the
+repair (``congestion_post_repair.rpt``) sits at x 202.4 um, y 11.4 um,
+beside the east chain pins, among ``chain_in_data`` nets. The tile was
+therefore laid out again as P14 with its port buffers where the placer
+puts them and with the flow's own global route, as in P12, and the
+project's route-repair-route step stays unused.
+
+A second ECO variant on the propagation partition also buffered output
+ports whose buffer stood more than 20 um from the pin (365 ports). Its
+extraction read -33.9 ps against -32.7 ps routed (``frontier_bits[392]``:
+the new ``BUFx4`` behind an unsized ``BUFx2`` over the same wire), so the
+judge kept the routed database, and the variant was withdrawn; the ECO of
+P13E was run again.

@@ -51,6 +51,12 @@ has been routed yet, so there is no DRC count.
    P12    dbc_propagation   2      6_final     -38.6     -131.6     +6.8       0         0           0.515   14,706 (85.1 x 172.8)
    P12E   dbc_propagation   2      ECO         -3.8      n/a        +7.1       0         0           0.515   14,706 (85.1 x 172.8)
    T6     dbc_top           2      6_final     +36.3     0          -38.2      0         0           0.69    224,075 (988.0 x 226.8)
+   P13    dbc_propagation   2      5_1 stop    n/a       n/a        n/a        232       not routed  n/a     14,706 (85.1 x 172.8)
+   P13    dbc_tile          2      5_1 stop    n/a       n/a        -13.3 *    0 +       not routed  n/a     31,845 (204.8 x 155.5)
+   P13b   dbc_tile          2      5_1 stop    n/a       n/a        -13.4 *    0 +       not routed  n/a     31,845 (204.8 x 155.5)
+   P13    dbc_propagation   2      6_final     -32.7     n/a        +10.8      0         0           0.53    14,706 (85.1 x 172.8)
+   P13E   dbc_propagation   2      ECO         -10.1     n/a        +10.5      0         0           0.53    14,706 (85.1 x 172.8)
+   P13c   dbc_tile          2      6_final     -170.6    n/a        -25.0      50        8           n/a     31,845 (204.8 x 155.5)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -114,7 +120,16 @@ and was rejected by the judge, so the tile's P12 is its routed database.
 T6 is the top on the P12 views, built inside ``make signoff``; its figures
 are the ECO step's reading of the routed database (setup at SS, hold at FF,
 functional constraints), and its ECO was rejected by the judge.
-``layout.rst`` records P5 to T6, and ``signoff/`` the sign-off runs.
+P13 to P13c are the partitions laid out with the view, margin, grid and
+port-buffer changes of ``layout.rst``, section 22: the propagation
+partition's first attempt overflowed at global route (232, global router's
+figure) and its second (second P13 row) routed; the tile's P13 and P13b
+were stopped in the flow's incremental global route after the repair
+(hold is the repair's last figure, 0 + the route before the repair), and
+P13c routed after a fresh global route that left an overflow of 50. The
+setup and hold of P13 and P13c are the ECO step's reading of the routed
+database, those of P13E its judge's reading of the ECO's result.
+``layout.rst`` records P5 to P13c, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.

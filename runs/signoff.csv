@@ -3,18 +3,18 @@ dbc_propagation,bench_bist_cycles,10283
 dbc_propagation,bench_frame_cycles,137760
 dbc_propagation,bench_lanes,2
 dbc_propagation,bench_matrix_cycles,131090
-dbc_propagation,cell_area_um2,6805.74
+dbc_propagation,cell_area_um2,6980.52
 dbc_propagation,core_area_um2,14706
 dbc_propagation,die_area_um2,15838.8
 dbc_propagation,excepted_endpoints,0
 dbc_propagation,exceptions,6
-dbc_propagation,hold_slack_ns,0.007063
+dbc_propagation,hold_slack_ns,0.010512
 dbc_propagation,period_ns,1
-dbc_propagation,power_mw,11.5336
-dbc_propagation,setup_slack_ns,-0.003234
+dbc_propagation,power_mw,11.5808
+dbc_propagation,setup_slack_ns,-0.007421
 dbc_propagation,synth_cells,42345
 dbc_propagation,timed_endpoints,44607
-dbc_propagation,wire_length_um,512749
+dbc_propagation,wire_length_um,518170
 dbc_tile,bench_bist_cycles,10283
 dbc_tile,bench_frame_cycles,137760
 dbc_tile,bench_lanes,2
