@@ -765,8 +765,9 @@ global routing 300 more, and setup stood at -16.3 ps on the frontier
 outputs. Detailed routing took 48 minutes and ended with no violation.
 The ECO read the routed database at setup -32.7 ps (SS) and hold +10.8 ps
 (FF) with 30 slew pins, and its judge read -10.1 ps, +10.5 ps and none on
-the extracted result, so it was kept (P13E). Sign-off S15 on P13E: 26
-checks pass, electrical among them (its pending row is stale), and slack
+the extracted result, so it was kept (P13E). Sign-offs S15 and S16 on P13E
+(the second after the ECO was run again, with the same figures): 26
+checks pass, electrical among them (its pending row was stale), and slack
 is open only on the output budget of five frontier outputs, worst
 ``frontier_bits[925]`` at -7.4 ps. Its path ends in 102.9 ps of port wire
 behind a ``BUFx24`` that the repair placed 38.8 um from the pin, with the
