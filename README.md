@@ -23,72 +23,62 @@ and the chain, lanes and broadcast logic below the row.*
 each partition's scan pins on the south edge under it.*
 
 The design is **not signed off**, and no release has been made. This pass
-laid out both partitions again (P12) and the top on their views (T6), all
-from one `make signoff` on a fresh clone of commit e2af937 that reused the
-build cache's stages whose inputs had not changed; the partitions were then
-signed off again with `--record` (S12, S13). Records are in `runs/layout.rst`
-(sections 17 to 21), `runs/runs.rst`, `runs/handoff.rst`, `runs/signoff/` and
+read the outputs of the last sign-offs (S12 to S14) for the causes of their
+misses, corrected the flow, and laid out both partitions again; the top has
+not been laid out on the new views yet. Records are in `runs/layout.rst`
+(sections 22 and 23), `runs/runs.rst`, `runs/signoff/` and
 `signoff/pending`.
 
-- tile, S12 on run P12: SIGNOFF OPEN, 23 checks pass. Static IR went from
-  2.33% to 1.16% on VDD (VSS passes) once the grid reached the last rail
-  under the slice row, and every scan input has its port buffer. Open:
-  setup -6.7 ps on 5 row-chain input paths, hold -8.0 ps at FF on 18
-  frontier-valid paths, 92 slew pins on long input port nets, 7 router
-  markers at the pin edges of the mirrored slices 2 and 6 (1 LVS short),
-  and 1.16% of drop in the top row.
-- propagation partition, S13 on run P12E: SIGNOFF OPEN, 26 checks pass
-  (LVS, DRC, IR, hold, port buffers, bench, gate-level simulation,
-  equivalence and mutants among them). Open: setup -3.2 ps on 2 register
-  paths and -3.1 ps on 2 frontier outputs, 10 slew pins.
-- top, T6 on the P12 views, sign-off S14 (inside `make signoff`): 23
-  checks pass, setup at every mode and corner, DRC, LVS (the 12 shorts of S11 are gone with the
-  blocked band end strips), IR (1.12% VDD, 1.11% VSS against 2%), routing,
-  port buffers and port skew among them. Its verdict is FAIL only on a
-  pending row that no longer failed (LVS, since removed) and on `record`,
-  since that run did not record its moved figures. Open: hold -37.9 ps at
-  FF on 128 scan-input paths into the partitions, 39 slew pins (from 177)
-  and clock slew 84.2 ps on 14 pins. The flow's hold repair spent itself on
-  scan-enable pins that its own constraints timed from the clock's source
-  (`runs/layout.rst`, section 19); the constraints are corrected for the
-  next build.
-- own checks on P12 and T6: utilization passes (propagation aspect 0.492
-  now inside 0.50 +/- 2%), SLVT share passes (engine 14.1% of 236,084
-  cells), scan shift passes on every chain of all three levels and the
-  reset simulation on RTL and netlists; flat timing fails by -87.3 ps setup at
-  SS and -42.1 ps / -39.3 ps hold at SS / FF (`runs/flat_timing_p12.txt`).
+- Causes found and corrected in the flow (`runs/layout.rst`, section 22):
+  the partition views counted the constraints' driving cell into their
+  arcs and carried no derate, so the top read hold at the tiles' pins
+  27.5 ps better than flat timing; flat timing referred the top's port
+  budgets to the whole engine's mean clock arrival (setup -87.3 ps on a path
+  that the top's sign-off met, +5.4 ps from the timer-written standalone
+  SDCs); the repair after the tree used hold delay cells as slew buffers;
+  the tree builder left 24 of the top's leaf nets spanning more than 40 um;
+  a partition's top row stood 3.1 um from its last M6 pair.
+- propagation partition, S16 on run P13E: SIGNOFF OPEN, 26 checks pass
+  (electrical now among them: no slew pin left). Open: output setup
+  -7.4 ps on 5 of 1,066 frontier outputs, behind a port wire of 38.8 um
+  that the repair left between the output buffer and the pin.
+- tile: moving its port buffers to their pins overfilled M4 beside the
+  chain pins, where the global route after the hold repair did not finish
+  or, routed afresh, left setup at -170.6 ps (runs P13 to P13c). It is laid
+  out again as in P12 (run P14). Its last sign-off is S12 on P12.
+- top: its last layout and sign-off are T6 and S14 (hold -37.9 ps at FF on
+  scan inputs, 39 slew pins, clock slew 84.2 ps). The corrected scan-enable
+  budget, the split clock leaves and the corrected views have not been
+  exercised at the top yet.
 
-The routed-database ECO was rejected by its judge on the tile (setup
--10.0 to -235.2 ps) and on the top (+36.3 to -401.4 ps, with 129 slew and
-60 capacitance violations) after routing cleanly, and kept on the
-propagation partition (-38.6 to -3.8 ps); its loss on the first two is not
-yet explained (the judge now keeps a rejected database and its worst
-paths). The hand-off views of GDS, abstracts, BIST map, scan chains,
-netlists, SPEF and SDC were built from these outputs and their checks pass
-(`runs/handoff.rst`). The RTL is frozen (Donnerpass-DBC specification, section
-13.1).
+The routed-database ECO is judged on extracted parasitics and kept only if
+no figure is worse: kept on the propagation partition in P13E (-32.7 ps to
+-10.1 ps, 30 slew pins to none). The hand-off views (GDS, abstracts, BIST
+map, scan chains, netlists, SPEF and SDC) were last built and checked on
+the outputs of P12 and T6 (`runs/handoff.rst`). The RTL is frozen
+(Donnerpass-DBC specification, section 13.1).
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
 `runs/own_checks.rst`, `runs/scan.rst` and `runs/signoff/`. S12 (tile, run
-P12) and S13 (propagation, run P12E) are `signoff run --record` runs of this
-pass, S14 the top's. Earlier runs are kept in `runs/signoff/` under
-their names.
+P12), S14 (top, run T6) and S16 (propagation, run P13E) are the last
+`signoff run --record` runs of each level. Earlier runs are kept in
+`runs/signoff/` under their names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile -6.7 ps on 5 endpoints (row chain inputs); propagation -3.2 ps on 2 endpoints and -3.1 ps on 2 frontier outputs; top passes | S12, S13, S14 |
-| Hold | no violation | tile -8.0 ps at FF on 18 endpoints; propagation passes; top -37.9 ps at FF on 128 scan-input paths into the partitions | S12, S13, S14 |
-| Flat timing | setup and hold met across levels | setup -87.3 ps at SS (top input s_axis_tdata[20]; scan inputs into the propagation partition -82.0 ps), hold -42.1 ps at SS and -39.3 ps at FF (broadcast into the tiles); shift setup +11.1 ps | `runs/flat_timing_p12.txt` |
+| Core clock, setup at SS | 1.0 GHz | tile -6.7 ps on 5 endpoints (row chain inputs); propagation -7.4 ps on 5 frontier outputs, register paths pass; top passes | S12, S16, S14 |
+| Hold | no violation | tile -8.0 ps at FF on 18 endpoints; propagation passes (+10.5 ps); top -37.9 ps at FF on 128 scan-input paths into the partitions | S12, S16, S14 |
+| Flat timing | setup and hold met across levels | on S12 to S14 from the project's constraints: setup -87.3 ps at SS, hold -42.1 ps at SS and -39.3 ps at FF; from the standalone SDCs (func at SS only): setup +5.4 ps, hold -70.0 ps on scan inputs into the tiles | `runs/flat_timing_p12.txt`, `runs/layout.rst` section 22 |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S12 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S12 |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
-| Coverage | 90% of lines and branches | passes at every level | S12, S13 |
-| Mutants | 26 of 30 and 14 of 20 | passes at every level | S12, S13 |
+| Coverage | 90% of lines and branches | passes at every level | S12, S16 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S12, S16 |
 | Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on every chain of P12 and T6 | `runs/scan.rst` |
-| Static IR drop | 1% in a partition, 2% at the top | tile 1.16% VDD (miss), VSS passes; propagation passes; top 1.12% VDD, 1.11% VSS (pass) | S12, S13, S14 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 7 router markers and 1 LVS short; top passes both | S12, S13, S14 |
+| Static IR drop | 1% in a partition, 2% at the top | tile 1.16% VDD (miss), VSS passes; propagation passes; top 1.12% VDD, 1.11% VSS (pass) | S12, S16, S14 |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 7 router markers and 1 LVS short; top passes both | S12, S16, S14 |
 | SLVT share | at most 32% of cells | tile 14.4%, propagation 12.6%, top 15.7%, engine 14.1% of 236,084 cells | `runs/slvt_share_p12.txt` |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2; propagation 0.492 at 47.0%, 15,839 um2; channels 10.34 to 10.37 um | `runs/utilization_p12.txt` |
 | Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
@@ -125,37 +115,26 @@ Flow stages are redone when the content of their inputs changes
 ## What is closed and open
 
 Closed in this pass:
-- Scan inputs of every level get a port buffer when the chains are
-  stitched, and the tree hook no longer keeps repair off input port nets.
-  The partitions' scan-input hold (S9 -65.7 ps, S10 -77.8 ps) and their
-  missing port buffers are gone (S12, S13).
-- The tile's grid reaches the last rail under the slice row (static drop
-  2.33% to 1.16%, VSS now passes).
-- The propagation outline meets its aspect (0.492) within the die area
-  goal; utilization passes on every level.
-- The top routes on views whose band end strips are blocked; its LVS, DRC,
-  IR and setup pass (S14).
-- `make signoff` builds the partitions side by side with their sign-offs
-  running beside the top's layout, runs every check whatever another's
-  verdict, and records each sign-off's figures.
+- Partition views are written without driving cells and with the derate's
+  share of the insertion delay on every check arc; `make signoff` times
+  the flat engine from the timer-written standalone SDCs, whose budgets
+  refer to the same registers as each level's sign-off.
+- The hold delay cells serve only the hold repair, after the tree and in
+  the ECO; the propagation partition's register paths and slews pass (S16).
+- The top's clock leaves are split to 40 um after the tree, and a
+  partition gets an M6 pair along its north edge (not yet signed off).
 
 Open (each with its figure in `signoff/pending`):
-- Tile: setup -6.7 ps and hold -8.0 ps on port paths, 92 slew pins on long
-  input port nets whose buffers the placer put beside their loads, 7 router
-  markers at the pin edges of the mirrored slices 2 and 6 (1 LVS short), and
-  1.16% static drop in the top row.
-- Propagation: setup -3.2 ps on 2 endpoints and -3.1 ps on 2 frontier
-  outputs, 10 slew pins.
-- Top: scan-input hold -37.9 ps at FF, 39 slew pins, clock slew on 14 pins.
-- The routed-database ECO extracts far worse than it estimates on the tile
-  and the top, and its judge rejects it; the cause is not found.
-- Flat timing (below the levels' own budgets on the scan-input and broadcast
-  paths).
-- `make signoff` of this pass ran from a fresh clone with the build cache,
-  so the partitions' layout came from the stages built just before it. It
-  took 12,647 s and ended with status 1 (no level at SIGNOFF PASS, flat
-  timing failing; `runs/layout.rst`, section 20). `make handoff` ran on these outputs except its flat timing
-  step, and no release has been made.
+- Tile: its S12 misses (setup -6.7 ps and hold -8.0 ps on port paths, 92
+  slew pins on long input port nets, 7 router markers at the pin edges of
+  the mirrored slice 2 and 6, 1 LVS short, 1.16% drop in the top row).
+  Moving the port buffers to their pins overfilled M4 at the chain pins.
+  The router's markers come from M5 wires that drop to M4 inside the
+  mirrored macros' outline, beside their read-data pins (probe on S12).
+- Propagation: output setup -7.4 ps on 5 frontier outputs.
+- Top: not laid out on the corrected flow and views; S14's misses stand.
+- Flat timing, hand-off on the new outputs, `make signoff` from a clean
+  checkout and release 1.0.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
