@@ -105,13 +105,12 @@ utl::info FLW 983 "$input_buffers input ports buffered."
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 
-# The delay cells HB1xp67 to HB4xp67 are freed for the hold repair alone:
-# freed for the slew and setup repair too, they served as slow buffers
-# (an HB1xp67 of 136 ps on the propagation partition's worst path, S13).
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
+# The hold repair here uses buffers only. With the delay cells freed, it
+# put an HB4xp67 on the tile's chain_in_data[227] that drove 12 fF of wire
+# with 226.8 ps and 288 ps of slew at SS, and the extracted tile went from
+# -9.2 ps to -101.5 ps (run P14); the repair had judged setup before the
+# new net was routed.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use $hold_cells
 
 # Port buffers
 # Scan stitching after placement joined the top's own scan_out ports 41 and
