@@ -57,6 +57,7 @@ has been routed yet, so there is no DRC count.
    P13    dbc_propagation   2      6_final     -32.7     n/a        +10.8      0         0           0.53    14,706 (85.1 x 172.8)
    P13E   dbc_propagation   2      ECO         -10.1     n/a        +10.5      0         0           0.53    14,706 (85.1 x 172.8)
    P13c   dbc_tile          2      6_final     -170.6    n/a        -25.0      50        8           n/a     31,845 (204.8 x 155.5)
+   P14    dbc_tile          2      6_final     -9.2      -68.8      -4.2       0         8           0.56    31,845 (204.8 x 155.5)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -129,7 +130,10 @@ were stopped in the flow's incremental global route after the repair
 P13c routed after a fresh global route that left an overflow of 50. The
 setup and hold of P13 and P13c are the ECO step's reading of the routed
 database, those of P13E its judge's reading of the ECO's result.
-``layout.rst`` records P5 to P13c, and ``signoff/`` the sign-off runs.
+P14 is the tile laid out again as in P12 with the other changes kept; its
+setup and hold are the ECO step's reading of the routed database (TNS from
+the flow's final report), and its ECO was rejected by the judge.
+``layout.rst`` records P5 to P14, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.
