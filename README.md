@@ -12,7 +12,7 @@ and full scan.
 
 <img src="runs/dbc_tile_route.png" alt="dbc_tile routed" width="600">
 
-*The tile routed (run P12) at 1.3:1 within its 33,500 um2 die area goal:
+*The tile routed (run P14) at 1.3:1 within its 33,500 um2 die area goal:
 eight slice SRAMs in four back-to-back pairs along the north edge, the row
 memory (half height) at the west end with its pins toward the west edge,
 and the chain, lanes and broadcast logic below the row.*
@@ -42,10 +42,15 @@ not been laid out on the new views yet. Records are in `runs/layout.rst`
   (electrical now among them: no slew pin left). Open: output setup
   -7.4 ps on 5 of 1,066 frontier outputs, behind a port wire of 38.8 um
   that the repair left between the output buffer and the pin.
-- tile: moving its port buffers to their pins overfilled M4 beside the
-  chain pins, where the global route after the hold repair did not finish
-  or, routed afresh, left setup at -170.6 ps (runs P13 to P13c). It is laid
-  out again as in P12 (run P14). Its last sign-off is S12 on P12.
+- tile, S17 on run P14: SIGNOFF OPEN, 23 checks pass. Open: setup
+  -8.5 ps on 8 endpoints, hold -4.8 ps at FF on 33 frontier inputs, 65 slew
+  pins (from 92), 8 router markers at the pin edge of the mirrored slice 2
+  (2 LVS shorts), static drop 1.035% in the top row (from 1.16%). Moving
+  its port buffers to their pins had overfilled M4 beside the chain pins
+  (runs P13 to P13c). Its ECO mended the slews but extracted at -101.5 ps,
+  since its hold repair put a delay cell on a chain input wire; the ECO's
+  hold repair now uses buffers only, and the tile's ECO has not been run
+  with it.
 - top: its last layout and sign-off are T6 and S14 (hold -37.9 ps at FF on
   scan inputs, 39 slew pins, clock slew 84.2 ps). The corrected scan-enable
   budget, the split clock leaves and the corrected views have not been
@@ -61,24 +66,24 @@ the outputs of P12 and T6 (`runs/handoff.rst`). The RTL is frozen
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
-`runs/own_checks.rst`, `runs/scan.rst` and `runs/signoff/`. S12 (tile, run
-P12), S14 (top, run T6) and S16 (propagation, run P13E) are the last
+`runs/own_checks.rst`, `runs/scan.rst` and `runs/signoff/`. S17 (tile, run
+P14), S14 (top, run T6) and S16 (propagation, run P13E) are the last
 `signoff run --record` runs of each level. Earlier runs are kept in
 `runs/signoff/` under their names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile -6.7 ps on 5 endpoints (row chain inputs); propagation -7.4 ps on 5 frontier outputs, register paths pass; top passes | S12, S16, S14 |
-| Hold | no violation | tile -8.0 ps at FF on 18 endpoints; propagation passes (+10.5 ps); top -37.9 ps at FF on 128 scan-input paths into the partitions | S12, S16, S14 |
+| Core clock, setup at SS | 1.0 GHz | tile -8.5 ps on 8 endpoints; propagation -7.4 ps on 5 frontier outputs, register paths pass; top passes | S17, S16, S14 |
+| Hold | no violation | tile -4.8 ps at FF on 33 frontier inputs; propagation passes (+10.5 ps); top -37.9 ps at FF on 128 scan-input paths into the partitions | S17, S16, S14 |
 | Flat timing | setup and hold met across levels | on S12 to S14 from the project's constraints: setup -87.3 ps at SS, hold -42.1 ps at SS and -39.3 ps at FF; from the standalone SDCs (func at SS only): setup +5.4 ps, hold -70.0 ps on scan inputs into the tiles | `runs/flat_timing_p12.txt`, `runs/layout.rst` section 22 |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S12 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S12 |
 | BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
-| Coverage | 90% of lines and branches | passes at every level | S12, S16 |
-| Mutants | 26 of 30 and 14 of 20 | passes at every level | S12, S16 |
+| Coverage | 90% of lines and branches | passes at every level | S17, S16 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S17, S16 |
 | Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on every chain of P12 and T6 | `runs/scan.rst` |
-| Static IR drop | 1% in a partition, 2% at the top | tile 1.16% VDD (miss), VSS passes; propagation passes; top 1.12% VDD, 1.11% VSS (pass) | S12, S16, S14 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 7 router markers and 1 LVS short; top passes both | S12, S16, S14 |
+| Static IR drop | 1% in a partition, 2% at the top | tile 1.035% VDD (miss), VSS passes; propagation passes; top 1.12% VDD, 1.11% VSS (pass) | S17, S16, S14 |
+| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 8 router markers and 2 LVS shorts; top passes both | S17, S16, S14 |
 | SLVT share | at most 32% of cells | tile 14.4%, propagation 12.6%, top 15.7%, engine 14.1% of 236,084 cells | `runs/slvt_share_p12.txt` |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2; propagation 0.492 at 47.0%, 15,839 um2; channels 10.34 to 10.37 um | `runs/utilization_p12.txt` |
 | Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
@@ -125,10 +130,8 @@ Closed in this pass:
   partition gets an M6 pair along its north edge (not yet signed off).
 
 Open (each with its figure in `signoff/pending`):
-- Tile: its S12 misses (setup -6.7 ps and hold -8.0 ps on port paths, 92
-  slew pins on long input port nets, 7 router markers at the pin edges of
-  the mirrored slice 2 and 6, 1 LVS short, 1.16% drop in the top row).
-  Moving the port buffers to their pins overfilled M4 at the chain pins.
+- Tile: setup -8.5 ps, hold -4.8 ps, 65 slew pins, 8 router markers and 2
+  LVS shorts at the pin edge of the mirrored slice 2, 1.035% drop (S17).
   The router's markers come from M5 wires that drop to M4 inside the
   mirrored macros' outline, beside their read-data pins (probe on S12).
 - Propagation: output setup -7.4 ps on 5 frontier outputs.
