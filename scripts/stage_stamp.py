@@ -27,11 +27,15 @@ RTL_FOLDERS = {"dbc_tile": "tile", "dbc_propagation": "propagation", "dbc_top": 
 # Settings that synthesis does not read
 LAYOUT_SETTINGS = {"layout.mk"}
 
-# Scripts that only report, check or write views change no layout. The ECO
-# is redone by its own make target after the final stage.
+# Scripts that only report, check or write views change no layout.
 REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl",
                   "clock_report.tcl", "eco.tcl", "eco_extract.tcl", "eco_judge.tcl",
                   "eco_figures.tcl"}
+
+# The ECO's scripts change only the final stage, which is redone when they
+# change (its make target cannot go by their dates, since the stamp dates
+# every current result after its inputs).
+ECO_SCRIPTS = ("eco.tcl", "eco_extract.tcl", "eco_judge.tcl", "eco_figures.tcl")
 
 
 def digest(paths, optional=()):
@@ -79,16 +83,19 @@ def main():
     build = Path(args.build) / level
     rtl = files("rtl/common/*.sv", f"rtl/{RTL_FOLDERS[level]}/*.sv")
     settings = [path for path in files("flow/common/*.mk", f"flow/{level}/config.mk",
-                                       f"constraints/{level}.*", "flow/common/flow.sdc")
+                                       f"constraints/{level}.*", "flow/common/flow.sdc",
+                                       f"flow/{level}/*.sdc")
                 if path.name not in LAYOUT_SETTINGS]
     settings_after = files(*(f"flow/common/{name}" for name in LAYOUT_SETTINGS))
     scripts = [path for path in files("flow/common/*.tcl", f"flow/{level}/*.tcl")
                if path.name not in REPORT_SCRIPTS]
     views = [Path(view) for view in args.views]
+    eco = files(*(f"flow/common/{name}" for name in ECO_SCRIPTS))
 
     stamp = {
         "synth": digest(rtl + settings),
         "layout": digest(rtl + settings + settings_after + scripts, views),
+        "eco": digest(eco),
     }
     stamp_file = build / "stamp.json"
     previous = json.loads(stamp_file.read_text()) if stamp_file.is_file() else {}
@@ -99,6 +106,9 @@ def main():
     elif previous.get("layout") != stamp["layout"]:
         stale = stage_files(build, STAGES[1:])
         reason = "flow scripts or partition views changed"
+    elif previous.get("eco") != stamp["eco"]:
+        stale = stage_files(build, STAGES[-1:])
+        reason = "ECO scripts changed"
     else:
         stale = []
         reason = ""
@@ -111,7 +121,7 @@ def main():
     # Results that are still current are dated after every input and in the
     # order the flow writes them, so that make redoes nothing on a fresh
     # checkout.
-    inputs = rtl + settings + settings_after + scripts + [view for view in views if view.is_file()]
+    inputs = rtl + settings + settings_after + scripts + eco + [view for view in views if view.is_file()]
     newest = max(path.stat().st_mtime for path in inputs)
     moment = max(newest, time.time() - 3600) + 1
     for prefix in STAGES:

@@ -7,6 +7,9 @@ export DESIGN_NICKNAME        = dbc_top
 
 include $(DBC_ROOT)/flow/common/platform.mk
 
+# The shared flow constraints, with the scan ports timed at the shift period
+export DBC_FLOW_SDC           = $(DBC_FLOW)/dbc_top/flow.sdc
+
 # The partitions enter as their routed abstracts, so only the top's own
 # RTL is read.
 export VERILOG_FILES         ?= $(sort $(wildcard $(DBC_ROOT)/rtl/common/*.sv)) \
