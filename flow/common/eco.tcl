@@ -186,7 +186,10 @@ utl::info FLW 986 "$touched nets rerouted by the ECO."
 # Neighbours of new and resized cells
 # Their pins can lose every access point to the new cells (DRT-1231 on a
 # tile lane's scan enable), so their nets are routed again as well, unless
-# the level's settings turn this off.
+# the level's settings turn this off. Clock nets keep their wires: a
+# neighbour's clock pin took its whole leaf or gated clock net with it, and
+# in the tile's ECO on P14 the router stopped at 522 violations, many on
+# the lanes' and the chain's clock nets (lane_clk, holding_clk, out_clk).
 if {[info exists ::env(DBC_ECO_NEIGHBOURS)] && !$::env(DBC_ECO_NEIGHBOURS)} {
   set bucket_skip 1
 } else {
@@ -216,7 +219,8 @@ foreach inst [$block getInsts] {
     foreach other [dict get $buckets $key] {
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+            && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr neighbours
         }
@@ -285,7 +289,9 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+        && ([$net getSigType] ne "CLOCK"
+            || [$iterm getName] in [list $pin_name [regsub -all {\\} $pin_name {}]])} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -38,6 +38,24 @@ foreach figure {slew cap} {
     lappend worse $figure
   }
 }
+# Router markers: the flow's last report on the routed database against the
+# ECO's. The tile's ECO on P14 read better on every timing figure and was
+# kept, with 522 markers against the routed database's 8.
+proc dbc_marker_count {report} {
+  if {![file exists $report]} {
+    error "No router report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set routed_markers [dbc_marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+set eco_markers [dbc_marker_count $::env(REPORTS_DIR)/6_eco_drc.rpt]
+utl::info FLW 998 "Router markers: $routed_markers routed, $eco_markers after the ECO."
+if {$eco_markers > $routed_markers} {
+  lappend worse markers
+}
 if {[llength $worse]} {
   utl::warn FLW 996 "ECO worse in [join $worse {, }]: the routed database is kept."
   file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco_rejected.odb
