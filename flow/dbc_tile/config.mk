@@ -27,6 +27,10 @@ export DBC_PAIR_GAP          ?= 0
 export FOOTPRINT_TCL          = $(DBC_FLOW)/dbc_tile/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(DBC_FLOW)/dbc_tile/macros.tcl
 
+# The M6 band, and an M5 keep-out along each SRAM's pin edge (router markers
+# and LVS shorts at the mirrored slices' pin edges, run P14)
+export POST_PDN_TCL           = $(DBC_FLOW)/dbc_tile/post_pdn.tcl
+
 # No power-grid halo below the macros, so that the cell grid's M5 straps
 # reach the last rail under the slice row (sign-off S9: 2.33% static drop
 # on that rail under the pair of slices 1 and 2)
