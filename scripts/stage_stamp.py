@@ -38,11 +38,37 @@ REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl",
 ECO_SCRIPTS = ("eco.tcl", "eco_extract.tcl", "eco_judge.tcl", "eco_figures.tcl")
 
 
+# GDS records whose payload starts with the modification and access dates
+GDS_DATED = (0x0102, 0x0502)  # BGNLIB, BGNSTR
+
+
+def gds_content(data):
+    """A GDS stream with its library and structure dates cleared.
+
+    The flow streams a partition's GDS again at every make (its rule has a
+    phony prerequisite), and each stream carries the moment it was written,
+    which would make the top's view stamp change with no change of layout.
+    """
+    out = bytearray(data)
+    position = 0
+    while position + 4 <= len(out):
+        length = int.from_bytes(out[position:position + 2], "big")
+        record = int.from_bytes(out[position + 2:position + 4], "big")
+        if length < 4:
+            break
+        if record in GDS_DATED:
+            out[position + 4:position + min(length, 28)] = bytes(min(length, 28) - 4)
+        position += length
+    return bytes(out)
+
+
 def digest(paths, optional=()):
     hasher = hashlib.sha256()
     for path in sorted(set(paths) | set(optional)):
         hasher.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
-        if path.is_file():
+        if path.is_file() and path.suffix == ".gds":
+            hasher.update(gds_content(path.read_bytes()))
+        elif path.is_file():
             hasher.update(path.read_bytes())
         elif path in optional:
             hasher.update(b"absent")
@@ -121,8 +147,14 @@ def main():
     # Results that are still current are dated after every input and in the
     # order the flow writes them, so that make redoes nothing on a fresh
     # checkout.
+    # The flow's own intermediate files (objects/, such as the layer map that
+    # the GDS stream reads) count as inputs too: dated before them, a current
+    # GDS was streamed again at every make, with a new timestamp in its
+    # header, which changed the top's view stamp each time.
     inputs = rtl + settings + settings_after + scripts + eco + [view for view in views if view.is_file()]
-    newest = max(path.stat().st_mtime for path in inputs)
+    objects = [path for path in (build / "objects").rglob("*") if path.is_file()] \
+        if (build / "objects").is_dir() else []
+    newest = max(path.stat().st_mtime for path in inputs + objects)
     moment = max(newest, time.time() - 3600) + 1
     for prefix in STAGES:
         ordered = sorted(stage_files(build, [prefix]),
