@@ -58,6 +58,10 @@ has been routed yet, so there is no DRC count.
    P13E   dbc_propagation   2      ECO         -10.1     n/a        +10.5      0         0           0.53    14,706 (85.1 x 172.8)
    P13c   dbc_tile          2      6_final     -170.6    n/a        -25.0      50        8           n/a     31,845 (204.8 x 155.5)
    P14    dbc_tile          2      6_final     -9.2      -68.8      -4.2       0         8           0.56    31,845 (204.8 x 155.5)
+   P14E   dbc_tile          2      ECO stop    +4.4      n/a        -4.5       0         522         0.56    31,845 (204.8 x 155.5)
+   P13E   dbc_propagation   2      ECO         -10.1     n/a        +10.5      0         0           0.53    14,706 (85.1 x 172.8)
+   P15    dbc_tile          2      6_final     -8.6      n/a        +1.9       0         0           0.56    31,845 (204.8 x 155.5)
+   P15E   dbc_tile          2      ECO         +4.7      n/a        +5.8       0         0           0.56    31,845 (204.8 x 155.5)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -133,7 +137,14 @@ database, those of P13E its judge's reading of the ECO's result.
 P14 is the tile laid out again as in P12 with the other changes kept; its
 setup and hold are the ECO step's reading of the routed database (TNS from
 the flow's final report), and its ECO was rejected by the judge.
-``layout.rst`` records P5 to P14, and ``signoff/`` the sign-off runs.
+P14E is the ECO on P14 with buffer-only hold repair: the judge of the
+time kept it on its timing, with 522 router markers, and the judge that
+counts markers then rejected it (``layout.rst``, section 27). The second
+P13E row is the propagation ECO run again with the same scripts, with the
+same figures. P15 is P14 with the SRAM pin edges kept free of M5, and P15E
+its ECO; their figures are the ECO step's and the judge's readings
+(``layout.rst``, section 28).
+``layout.rst`` records P5 to P15, and ``signoff/`` the sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.

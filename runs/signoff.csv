@@ -10,11 +10,11 @@ dbc_propagation,excepted_endpoints,0
 dbc_propagation,exceptions,6
 dbc_propagation,hold_slack_ns,0.010512
 dbc_propagation,period_ns,1
-dbc_propagation,power_mw,11.5808
-dbc_propagation,setup_slack_ns,-0.007421
+dbc_propagation,power_mw,11.5809
+dbc_propagation,setup_slack_ns,-0.007424
 dbc_propagation,synth_cells,42345
 dbc_propagation,timed_endpoints,44607
-dbc_propagation,wire_length_um,518170
+dbc_propagation,wire_length_um,518171
 dbc_tile,bench_bist_cycles,10283
 dbc_tile,bench_frame_cycles,137760
 dbc_tile,bench_lanes,2
