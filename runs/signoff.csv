@@ -19,18 +19,18 @@ dbc_tile,bench_bist_cycles,10283
 dbc_tile,bench_frame_cycles,137760
 dbc_tile,bench_lanes,2
 dbc_tile,bench_matrix_cycles,131090
-dbc_tile,cell_area_um2,5808.18
+dbc_tile,cell_area_um2,5858.91
 dbc_tile,core_area_um2,31845.5
 dbc_tile,die_area_um2,33420.6
 dbc_tile,excepted_endpoints,0
 dbc_tile,exceptions,6
-dbc_tile,hold_slack_ns,-0.004802
+dbc_tile,hold_slack_ns,0.005845
 dbc_tile,period_ns,1
-dbc_tile,power_mw,65.8565
-dbc_tile,setup_slack_ns,-0.008507
+dbc_tile,power_mw,65.9031
+dbc_tile,setup_slack_ns,0.00573
 dbc_tile,synth_cells,31756
 dbc_tile,timed_endpoints,46716
-dbc_tile,wire_length_um,560362
+dbc_tile,wire_length_um,567465
 dbc_top,bench_bist_cycles,10283
 dbc_top,bench_frame_cycles,137760
 dbc_top,bench_lanes,2
