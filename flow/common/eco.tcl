@@ -10,7 +10,8 @@
 # a copy of it on this platform), so that running it again gives the same
 # result.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(DBC_FLOW)/common/eco_figures.tcl
+dbc_eco_load 5_route
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -20,8 +21,7 @@ foreach corner {slow fast} {
 # The sign-off's functional constraints, which hold the test ports. The
 # flow's own constraints leave scan_en free, and at the top its paths across
 # the die drew rebuffer chains that no sign-off mode needs.
-set ::clock_tree_built 1
-uplevel #0 [list source $::env(DBC_FUNC_SDC)]
+dbc_eco_func
 
 # Nets marked do-not-touch by an earlier flow version (the input port
 # nets of run P11) are released, so that repair can fix their slew.

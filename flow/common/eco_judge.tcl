@@ -10,7 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DBC_FLOW)/common/eco_figures.tcl
 
-load_design 6_1_fill.odb 6_1_fill.sdc
+dbc_eco_load 6_1_fill
 set eco [dbc_eco_figures 6_1_fill]
 
 # The ECO's worst paths and slews, kept for diagnosis whatever the verdict
