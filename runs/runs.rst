@@ -62,6 +62,8 @@ has been routed yet, so there is no DRC count.
    P13E   dbc_propagation   2      ECO         -10.1     n/a        +10.5      0         0           0.53    14,706 (85.1 x 172.8)
    P15    dbc_tile          2      6_final     -8.6      n/a        +1.9       0         0           0.56    31,845 (204.8 x 155.5)
    P15E   dbc_tile          2      ECO         +4.7      n/a        +5.8       0         0           0.56    31,845 (204.8 x 155.5)
+   T8     dbc_top           2      6_final     +14.5     n/a        -24.4      0         0           n/a     224,075 (988.0 x 226.8)
+   T8E    dbc_top           2      ECO stop    +11.4     n/a        +4.0       0         198         n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -144,7 +146,12 @@ P13E row is the propagation ECO run again with the same scripts, with the
 same figures. P15 is P14 with the SRAM pin edges kept free of M5, and P15E
 its ECO; their figures are the ECO step's and the judge's readings
 (``layout.rst``, section 28).
-``layout.rst`` records P5 to P15, and ``signoff/`` the sign-off runs.
+T8 is the top on the P15E and P13E views with the flow constraints of
+``layout.rst``, section 26; its figures are the ECO step's extraction of
+the routed database, T8E the judge's reading of the ECO's result, rejected
+for its markers (section 29).
+``layout.rst`` records P5 to P15 and T1 to T8, and ``signoff/`` the
+sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
 lock,design,bench`` at LANES 2.
