@@ -5,7 +5,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(DBC_STAGE)
 set mode $::env(DBC_MODE)
-load_design $stage.odb $stage.sdc
+# The database is loaded with no constraints, and the mode's constraints
+# are read alone further down: read over the top's flow constraints (its
+# scan-port exceptions), they crashed the timer (ORD-2018 in the input
+# delays' reference pins, run T8).
+set empty_sdc report_${stage}_${mode}_empty.sdc
+set handle [open $::env(RESULTS_DIR)/$empty_sdc w]
+puts $handle "# Written by report.tcl: no constraints until the mode's are read"
+close $handle
+load_design $stage.odb $empty_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_file $::env(REPORTS_DIR)/dbc_${stage}_${mode}.txt
