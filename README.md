@@ -12,80 +12,74 @@ and full scan.
 
 <img src="runs/dbc_tile_route.png" alt="dbc_tile routed" width="600">
 
-*The tile routed (run P14) at 1.3:1 within its 33,500 um2 die area goal:
+*The tile routed (run P15E) at 1.3:1 within its 33,500 um2 die area goal:
 eight slice SRAMs in four back-to-back pairs along the north edge, the row
 memory (half height) at the west end with its pins toward the west edge,
 and the chain, lanes and broadcast logic below the row.*
 
 <img src="runs/dbc_top_route.png" alt="dbc_top routed" width="800">
 
-*The top routed (run T6): the partition row above the south strip, with
+*The top routed (run T8): the partition row above the south strip, with
 each partition's scan pins on the south edge under it.*
 
-The design is **not signed off**, and no release has been made. This pass
-read the outputs of the last sign-offs (S12 to S14) for the causes of their
-misses, corrected the flow, and laid out both partitions again; the top has
-not been laid out on the new views yet. Records are in `runs/layout.rst`
-(sections 22 and 23), `runs/runs.rst`, `runs/signoff/` and
-`signoff/pending`.
+The design is **not signed off**, and no release has been made. In this
+pass both partitions and the top were laid out again, `make signoff` ran on
+a fresh clone of commit a0ac98d with the machine's build folder (2,681 s,
+status 1; `runs/makesignoff_t8.txt`), and the top, whose report step had
+crashed there, was signed off by `signoff run` directly (S22). Records are
+in `runs/layout.rst` (sections 26 to 29), `runs/runs.rst`,
+`runs/signoff/` and `signoff/pending`.
 
-- Causes found and corrected in the flow (`runs/layout.rst`, section 22):
-  the partition views counted the constraints' driving cell into their
-  arcs and carried no derate, so the top read hold at the tiles' pins
-  27.5 ps better than flat timing; flat timing referred the top's port
-  budgets to the whole engine's mean clock arrival (setup -87.3 ps on a path
-  that the top's sign-off met, +5.4 ps from the timer-written standalone
-  SDCs); the repair after the tree used hold delay cells as slew buffers;
-  the tree builder left 24 of the top's leaf nets spanning more than 40 um;
-  a partition's top row stood 3.1 um from its last M6 pair.
-- propagation partition, S16 on run P13E: SIGNOFF OPEN, 26 checks pass
-  (electrical now among them: no slew pin left). Open: output setup
-  -7.4 ps on 5 of 1,066 frontier outputs, behind a port wire of 38.8 um
-  that the repair left between the output buffer and the pin.
-- tile, S17 on run P14: SIGNOFF OPEN, 23 checks pass. Open: setup
-  -8.5 ps on 8 endpoints, hold -4.8 ps at FF on 33 frontier inputs, 65 slew
-  pins (from 92), 8 router markers at the pin edge of the mirrored slice 2
-  (2 LVS shorts), static drop 1.035% in the top row (from 1.16%). Moving
-  its port buffers to their pins had overfilled M4 beside the chain pins
-  (runs P13 to P13c). Its ECO mended the slews but extracted at -101.5 ps,
-  since its hold repair put a delay cell on a chain input wire; the ECO's
-  hold repair now uses buffers only, and the tile's ECO has not been run
-  with it.
-- top: its last layout and sign-off are T6 and S14 (hold -37.9 ps at FF on
-  scan inputs, 39 slew pins, clock slew 84.2 ps). The corrected scan-enable
-  budget, the split clock leaves and the corrected views have not been
-  exercised at the top yet.
+- tile, S20 on run P15E (`make signoff`): SIGNOFF OPEN, 25 checks pass;
+  setup +5.7 ps and hold +5.8 ps, routing 0 markers and LVS clean (an M5
+  keep-out along each SRAM's pin edge, section 28). Open: 1 slew pin
+  (0.3335 ns at the input buffer of `chain_in_data[254]`, 135 um of port
+  wire from the east edge) and static drop 1.032% on VDD in the top row.
+- propagation partition, S21 on run P13E (`make signoff`): SIGNOFF OPEN,
+  26 checks pass. Open: output setup -7.4 ps on 5 of 1,066 frontier
+  outputs, behind 38.8 um of port wire between the output buffer and the
+  pin.
+- top, S22 on run T8: see the targets table; its ECO mended hold
+  (-24.4 to +4.0 ps in its judge's extraction) but its router stopped at
+  198 markers, so the routed database stands (section 29).
+- flat timing from the hand-off's netlists, SPEF and standalone SDCs
+  (`make signoff`): FAIL, setup -52.2 ps at SS (`scan_in[5]` into the west
+  far tile) and hold -45.7 ps at FF (scan inputs and broadcast data into
+  the tiles); `runs/flat_timing_t8.txt`.
 
-The routed-database ECO is judged on extracted parasitics and kept only if
-no figure is worse: kept on the propagation partition in P13E (-32.7 ps to
--10.1 ps, 30 slew pins to none). The hand-off views (GDS, abstracts, BIST
-map, scan chains, netlists, SPEF and SDC) were last built and checked on
-the outputs of P12 and T6 (`runs/handoff.rst`). The RTL is frozen
-(Donnerpass-DBC specification, section 13.1).
+The routed-database ECO is judged on extracted parasitics and router
+markers and kept only if no figure is worse: kept on the tile (P15E) and
+the propagation partition (P13E), rejected on the top (T8E, 198 markers).
+The hand-off views were last built in full on the outputs of P12 and T6
+(`runs/handoff.rst`); `make signoff` rebuilt their SDC, netlists and SPEF
+for flat timing. The RTL is frozen (Donnerpass-DBC specification, section
+13.1).
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`, `runs/layout.rst`,
-`runs/own_checks.rst`, `runs/scan.rst` and `runs/signoff/`. S17 (tile, run
-P14), S14 (top, run T6) and S16 (propagation, run P13E) are the last
-`signoff run --record` runs of each level. Earlier runs are kept in
-`runs/signoff/` under their names.
+`runs/own_checks.rst`, `runs/scan.rst` and `runs/signoff/`. S20 (tile, run
+P15E) and S21 (propagation, run P13E) are the `signoff run --record` runs of
+`make signoff` on a fresh clone of commit a0ac98d; S22 (top, run T8) is a
+`signoff run --record` on the same outputs after the report step's fix.
+Earlier runs are kept in `runs/signoff/` under their names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile -8.5 ps on 8 endpoints; propagation -7.4 ps on 5 frontier outputs, register paths pass; top passes | S17, S16, S14 |
-| Hold | no violation | tile -4.8 ps at FF on 33 frontier inputs; propagation passes (+10.5 ps); top -37.9 ps at FF on 128 scan-input paths into the partitions | S17, S16, S14 |
-| Flat timing | setup and hold met across levels | on S12 to S14 from the project's constraints: setup -87.3 ps at SS, hold -42.1 ps at SS and -39.3 ps at FF; from the standalone SDCs (func at SS only): setup +5.4 ps, hold -70.0 ps on scan inputs into the tiles | `runs/flat_timing_p12.txt`, `runs/layout.rst` section 22 |
-| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S12 |
-| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S12 |
-| BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL and on the S7 final netlists of all levels (`make gatesim-bist`) | bench `+test=bist` |
-| Coverage | 90% of lines and branches | passes at every level | S17, S16 |
-| Mutants | 26 of 30 and 14 of 20 | passes at every level | S17, S16 |
-| Scan chains | at most 1,200 flops, shift through every chain | tile 8 x 830 to 834, propagation 8 x 856 to 858, top 3 x 834 to 835 and 302; shift passes on every chain of P12 and T6 | `runs/scan.rst` |
-| Static IR drop | 1% in a partition, 2% at the top | tile 1.035% VDD (miss), VSS passes; propagation passes; top 1.12% VDD, 1.11% VSS (pass) | S17, S16, S14 |
-| DRC and LVS | no error beyond a stock block's | propagation passes both; tile passes DRC, 8 router markers and 2 LVS shorts; top passes both | S17, S16, S14 |
-| SLVT share | at most 32% of cells | tile 14.4%, propagation 12.6%, top 15.7%, engine 14.1% of 236,084 cells | `runs/slvt_share_p12.txt` |
-| Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 1.317 at 53.6%, 33,421 um2; propagation 0.492 at 47.0%, 15,839 um2; channels 10.34 to 10.37 um | `runs/utilization_p12.txt` |
+| Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation -7.4 ps on 5 frontier outputs, register paths pass; top passes in every mode | S20, S21, S22 |
+| Hold | no violation | tile +5.8 ps; propagation +10.5 ps; top -33.7 ps at FF on 155 of 11,746 endpoints (scan inputs into the partitions' scan_in pins, worst scan_in[24] into the east far tile) | S20, S21, S22 |
+| Flat timing | setup and hold met across levels | FAIL: setup -52.2 ps at SS (scan_in[5] into the west far tile's frame_count[9]), hold -45.7 ps at FF (scan inputs and broadcast data into the tiles) | `runs/flat_timing_t8.txt` (`make signoff`) |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S20 |
+| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S20 |
+| BIST run | within 16,000 core cycles | 10,283 cycles, no fail, on RTL; on final netlists last on S7's (`make gatesim-bist`, not rerun on P15E, P13E and T8) | bench `+test=bist` |
+| Coverage | 90% of lines and branches | passes at every level | S20, S21, S22 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S20, S21 |
+| Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist | `make signoff` (`runs/makesignoff_t8.txt`) |
+| Static IR drop | 1% in a partition, 2% at the top | tile 1.032% VDD (miss), VSS passes; propagation passes | S20, S21 |
+| DRC and LVS | no error beyond a stock block's | tile and propagation pass both | S20, S21 |
+| Clock slew | 60 ps at TT | passes at every level (the top's split leaves) | S20, S21, S22 |
+| SLVT share | at most 32% of cells | tile 14.2%, propagation 12.4%, top 14.4%, engine 13.9% | `make signoff` |
+| Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 0.536 utilization, propagation 0.470, top 0.691; channels 10.34 to 10.37 um | `make signoff` |
 | Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
 
 Die areas: tile 209.088 x 159.84 um (33,421 um2), propagation 89.424 x
@@ -120,24 +114,27 @@ Flow stages are redone when the content of their inputs changes
 ## What is closed and open
 
 Closed in this pass:
-- Partition views are written without driving cells and with the derate's
-  share of the insertion delay on every check arc; `make signoff` times
-  the flat engine from the timer-written standalone SDCs, whose budgets
-  refer to the same registers as each level's sign-off.
-- The hold delay cells serve only the hold repair, after the tree and in
-  the ECO; the propagation partition's register paths and slews pass (S16).
-- The top's clock leaves are split to 40 um after the tree, and a
-  partition gets an M6 pair along its north edge (not yet signed off).
+- Tile routing and LVS: an M5 keep-out 0.6 um inside each SRAM's pin edge
+  keeps the router's M5 wires out of the macros beside their pins; P15
+  routed to 0 markers in 7 passes (P14: 8 after 12), and S20 passes
+  routing and LVS.
+- Tile slack and slews: the ECO with buffer-only hold repair, judged also
+  on router markers, took P15 from -8.6 ps, +1.9 ps and 68 slew pins to
+  +4.7 ps, +5.8 ps and 1 (S20: setup +5.7 ps, hold +5.8 ps).
+- Top clock slew (split leaves) and the flow's repair of scan-input hold at
+  global route (+15.0 ps in T8, with the top's scan ports timed at the
+  shift period in the flow, `flow/dbc_top/flow.sdc`).
+- The stage stamps: the ECO is redone when its scripts change, and a
+  partition's GDS stream, redone at every make, no longer changes the
+  top's stamp.
 
 Open (each with its figure in `signoff/pending`):
-- Tile: setup -8.5 ps, hold -4.8 ps, 65 slew pins, 8 router markers and 2
-  LVS shorts at the pin edge of the mirrored slice 2, 1.035% drop (S17).
-  The router's markers come from M5 wires that drop to M4 inside the
-  mirrored macros' outline, beside their read-data pins (probe on S12).
+- Tile: 1 slew pin on a 135 um input port wire, and 1.032% static drop.
 - Propagation: output setup -7.4 ps on 5 frontier outputs.
-- Top: not laid out on the corrected flow and views; S14's misses stand.
-- Flat timing, hand-off on the new outputs, `make signoff` from a clean
-  checkout and release 1.0.
+- Top: hold at FF on scan inputs into the partitions after routing, slew
+  pins, and the ECO's router markers (T8E).
+- Flat timing; the BIST run on the new final netlists; the hand-off folder
+  in full on the new outputs; release 1.0.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
