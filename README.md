@@ -75,8 +75,8 @@ Earlier runs are kept in `runs/signoff/` under their names.
 | Coverage | 90% of lines and branches | passes at every level | S20, S21, S22 |
 | Mutants | 26 of 30 and 14 of 20 | passes at every level | S20, S21 |
 | Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist | `make signoff` (`runs/makesignoff_t8.txt`) |
-| Static IR drop | 1% in a partition, 2% at the top | tile 1.032% VDD (miss), VSS passes; propagation passes | S20, S21 |
-| DRC and LVS | no error beyond a stock block's | tile and propagation pass both | S20, S21 |
+| Static IR drop | 1% in a partition, 2% at the top | tile 1.032% VDD (miss), VSS passes; propagation and top pass | S20, S21, S22 |
+| DRC and LVS | no error beyond a stock block's | tile and propagation pass both; top passes LVS and routing (DRC had not ended when this was written) | S20, S21, S22 |
 | Clock slew | 60 ps at TT | passes at every level (the top's split leaves) | S20, S21, S22 |
 | SLVT share | at most 32% of cells | tile 14.2%, propagation 12.4%, top 14.4%, engine 13.9% | `make signoff` |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 0.536 utilization, propagation 0.470, top 0.691; channels 10.34 to 10.37 um | `make signoff` |
