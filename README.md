@@ -39,7 +39,11 @@ in `runs/layout.rst` (sections 26 to 29), `runs/runs.rst`,
   26 checks pass. Open: output setup -7.4 ps on 5 of 1,066 frontier
   outputs, behind 38.8 um of port wire between the output buffer and the
   pin.
-- top, S22 on run T8: see the targets table; its ECO mended hold
+- top, S22 on run T8: SIGNOFF FAIL, 25 checks pass (setup in every mode,
+  clock slew, DRC, LVS, routing and IR among them); open: hold -33.7 ps at
+  FF on 155 endpoints, 45 slew pins, and the partitions' open levels; its
+  clocks verdict failed only on the clock-slew pending row, removed during
+  the run since nothing fails under it. Its ECO mended hold
   (-24.4 to +4.0 ps in its judge's extraction) but its router stopped at
   198 markers, so the routed database stands (section 29).
 - flat timing from the hand-off's netlists, SPEF and standalone SDCs
@@ -76,7 +80,7 @@ Earlier runs are kept in `runs/signoff/` under their names.
 | Mutants | 26 of 30 and 14 of 20 | passes at every level | S20, S21 |
 | Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist | `make signoff` (`runs/makesignoff_t8.txt`) |
 | Static IR drop | 1% in a partition, 2% at the top | tile 1.032% VDD (miss), VSS passes; propagation and top pass | S20, S21, S22 |
-| DRC and LVS | no error beyond a stock block's | tile and propagation pass both; top passes LVS and routing (DRC had not ended when this was written) | S20, S21, S22 |
+| DRC and LVS | no error beyond a stock block's | tile and propagation pass both; top passes DRC, LVS and routing | S20, S21, S22 |
 | Clock slew | 60 ps at TT | passes at every level (the top's split leaves) | S20, S21, S22 |
 | SLVT share | at most 32% of cells | tile 14.2%, propagation 12.4%, top 14.4%, engine 13.9% | `make signoff` |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 0.536 utilization, propagation 0.470, top 0.691; channels 10.34 to 10.37 um | `make signoff` |
@@ -106,7 +110,7 @@ and Python 3 with NumPy.
 | `make handoff` | the delivery folder: merged GDS and its hierarchy check, partition LEF and Liberty with their pin check, BIST macro map checked against the interface specification, scan chain description, level netlists and SPEF, a standalone SDC per level and mode written by the timer, and flat timing from exactly those files; `make handoff-bad` shows each check failing on a bad input |
 | `make gatesim-bist` | the testbench's BIST run on the final netlists of all levels bound together (Verilator, no cell delays) |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks (flat timing from the hand-off's netlists, SPEF and standalone SDCs), with its wall time |
-| `make ci` | what `.ci/run` runs (on a clean clone of commit 98896bb with an empty HOME it ran to its end with no failing target in 22 min 59 s; both floorplan bad inputs failed as required) |
+| `make ci` | what `.ci/run` runs (on a clean clone of commit 0b307f4 with an empty HOME it exited 0 after 1,942 s; both floorplan bad inputs failed as required) |
 
 Flow stages are redone when the content of their inputs changes
 (`scripts/stage_stamp.py`), not their dates.
