@@ -92,15 +92,25 @@ handoff-scan: scan-chains-dbc_top
 # Flat netlist and parasitics
 # ============================================================================
 
-# Every level as the sign-off command laid it out and extracted it
+# Every level as the sign-off command laid it out and extracted it. The
+# sign-off's copy of the layout must be the level's final database: in the
+# make signoff of a0ac98d the top's sign-off did not run, and the flat
+# netlist took the top of an earlier sign-off without a word.
+handoff_same_layout = for level in $(HANDOFF_LEVELS); do \
+	  cmp -s $(call handoff_results,$$level)/6_final.odb $(HANDOFF_LAYOUTS)/$$level/layout/final.odb || \
+	  { echo "handoff: the sign-off layout of $$level is not its final database $(call handoff_results,$$level)/6_final.odb"; exit 1; }; \
+	done
+
 handoff-netlist:
 	rm -rf $(HANDOFF_DIR)/netlist && mkdir -p $(HANDOFF_DIR)/netlist
+	$(handoff_same_layout)
 	for level in $(HANDOFF_LEVELS); do \
 	  cp $(HANDOFF_LAYOUTS)/$$level/layout/final.v $(HANDOFF_DIR)/netlist/$$level.v || exit 1; \
 	done
 
 handoff-spef:
 	rm -rf $(HANDOFF_DIR)/spef && mkdir -p $(HANDOFF_DIR)/spef
+	$(handoff_same_layout)
 	for level in $(HANDOFF_LEVELS); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $(HANDOFF_LAYOUTS)/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/$$level.$$corner.spef || exit 1; \

@@ -91,3 +91,15 @@ export DBC_SCAN_CHAINS        = core_clk {40 41 42} fabric_clk {43}
 # cells' nets as well (1,282 more in run T5), the router's first pass stood
 # at 12,315 violations and the run did not end in time.
 export DBC_ECO_NEIGHBOURS     = 0
+
+# Only the nets that the ECO changed were routed again in run T8E, and the
+# router stood at 198 markers from its sixth pass to its last, between the
+# new hold buffers' nets and nets that kept their wires. The ECO now drops
+# every wire after its edits and routes the top afresh, as the flow's own
+# routing stage did (23 minutes on T8, no marker left). The new clock wires
+# move the insertion delays, so hold is repaired to a wider margin.
+export DBC_ECO_REROUTE        = all
+# The sign-off slew limit (ps), as the partitions give it to their views;
+# the ECO buffers a far port that is at or near it.
+export DBC_VIEW_MAX_TRANSITION = 320
+export DBC_ECO_HOLD_MARGIN    = 12
