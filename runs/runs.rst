@@ -64,6 +64,12 @@ has been routed yet, so there is no DRC count.
    P15E   dbc_tile          2      ECO         +4.7      n/a        +5.8       0         0           0.56    31,845 (204.8 x 155.5)
    T8     dbc_top           2      6_final     +14.5     n/a        -24.4      0         0           n/a     224,075 (988.0 x 226.8)
    T8E    dbc_top           2      ECO stop    +11.4     n/a        +4.0       0         198         n/a     224,075 (988.0 x 226.8)
+   P15F   dbc_tile          2      ECO         -11.3     n/a        +5.9       0         0           0.56    31,845 (204.8 x 155.5)
+   P15E   dbc_tile          2      ECO         +4.7      n/a        +5.8       0         0           0.56    31,845 (204.8 x 155.5)
+   P13F   dbc_propagation   2      ECO         -6.5      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
+   P13x   dbc_propagation   2      ECO trial   -0.4      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
+   T9     dbc_top           2      6_final     +24.0     n/a        -38.5      0         0           n/a     224,075 (988.0 x 226.8)
+   T9E    dbc_top           2      ECO         +14.1     n/a        -1.4       0         0           n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -150,7 +156,17 @@ T8 is the top on the P15E and P13E views with the flow constraints of
 ``layout.rst``, section 26; its figures are the ECO step's extraction of
 the routed database, T8E the judge's reading of the ECO's result, rejected
 for its markers (section 29).
-``layout.rst`` records P5 to P15 and T1 to T8, and ``signoff/`` the
+P15F is the tile's ECO with port buffers at far ports that missed or
+nearly missed, rejected by its judge (setup -11.3 ps against -8.6 ps
+routed); the second P15E row is the kept ECO of the same pass, run again
+with the same figures as the first. P13F is the propagation ECO with a
+buffer at each far output under 10 ps of setup slack, kept; P13x a trial of
+it with a BUFx12f at those outputs on a copy, not taken into the build
+(``layout.rst``, section 33). T9 is the top on the P15E and P13F views; its
+figures are the ECO step's extraction of the routed database, T9E the
+judge's reading of the ECO that routed the whole top again, rejected for
+its slew pins (117 against 45; section 34).
+``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 
 The testbench runs are listed below. Each is a ``signoff run --only
