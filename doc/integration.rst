@@ -385,16 +385,21 @@ supplies at its own supply pins, with the results below.
    ===================  =====  =======  =================================  ====
    Level                Share  Limit    Result                             Run
    ===================  =====  =======  =================================  ====
-   ``dbc_tile``         1%     6.3 mV   VDD 1.1627 % (7.33 mV, missed),    S12
-                                        VSS passes
-   ``dbc_propagation``  1%     6.3 mV   passes on both rails               S13
-   ``dbc_top``          2%     12.6 mV  VDD 1.1243 %, VSS 1.1149 %         S14
+   ``dbc_tile``         1%     6.3 mV   VDD 1.0317 % (6.50 mV, missed),    S23
+                                        VSS 0.543 % (3.42 mV)
+   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S24
+                                        VSS 0.290 % (1.83 mV)
+TOP_IR_ROW
    ===================  =====  =======  =================================  ====
 
-The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW to every 256x64
-SRAM at full access. The power at SS was 65.844 mW for a tile (S12),
-11.534 mW for the propagation partition (S13) and 302.22 mW for the engine
-(S14). These figures are estimates, because the SRAM views are typical only.
+The tile's miss sits at two core-clock buffers (a leaf buffer and the tree
+builder's delay buffer, about 25 uW each at SS) that abut on the top row's
+VDD rail at its dead end beside slice 4, 2.5 um from the channel's only M5
+pair; the rail's M1 and M2 carry their current that far. The analysis adds
+3.5 mW to every 256x128 SRAM and 2.0 mW to every 256x64 SRAM at full
+access. The power at SS was 65.903 mW for a tile (S23), 11.582 mW for the
+propagation partition (S24) and TOP_POWER for the engine (S25). These
+figures are estimates, because the SRAM views are typical only.
 
 8 Test
 ======

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. handoff.rst : hand-off views built from P12, P12E and T6
+.. handoff.rst : hand-off views of release 1.0 (P15E, P13F, T9) and of T6
 .. ============================================================================
 
 ====================
@@ -43,3 +43,47 @@ SPEF and SDC) was not run on these outputs for time. Flat timing on the
 sign-off outputs themselves is in ``own_checks.rst``, section 5.1. The
 BIST run on final netlists (``make gatesim-bist``) was last run on the S7
 netlists and was not repeated on P12 and T6.
+
+
+============================
+Hand-off of release 1.0 (T9)
+============================
+
+1 What was built
+================
+
+From a clean clone of commit 7173d97 with the machine's build folder, on
+the final databases of the tile P15E, the propagation partition P13F and
+the top T9: ``make -k handoff-gds handoff-abstracts handoff-bist-map
+handoff-scan`` (34 s, exit 0) while that clone's ``make signoff`` ran, and
+``handoff-netlist``, ``handoff-spef``, ``handoff-sdc`` and
+``handoff-flat-timing`` inside that ``make signoff``, after each level's
+sign-off had copied its layout. Together they are the targets of ``make
+handoff``. The design is not signed off, so these are the views of the
+best routed databases.
+
+.. table:: Hand-off checks of release 1.0
+
+   ==================  ==============================================================
+   Target              Verdict line
+   ==================  ==============================================================
+   handoff-gds         5 partition instances merged, 41 SRAMs (empty abstract cell)
+   handoff-abstracts   tile 2,505 pins, insertion 407.7/308.0/249.6 ps (SS/TT/FF);
+                       propagation 3,154 pins, insertion 318.1/239.6/194.0 ps
+   handoff-bist-map    41 macros agree with the interface specification (sessions
+                       of 11, 11, 10 and 9 macros)
+   handoff-scan        tile 8 chains of 830 to 834; propagation 8 chains of 856 to
+                       858; top 44 chains of 302 to 858
+HANDOFF_SDC_ROW
+   ==================  ==============================================================
+
+The SRAMs stand in the merged GDS as empty abstract cells, since the
+platform gives them no layout.
+
+FLAT_TIMING_TEXT
+
+The BIST run on these final netlists (``make gatesim-bist``, in the work
+folder) passed: 3 starts, 10,283 BIST cycles, 41 of 41 macros with at most
+11 at once, BIST status read back over AHB-Lite
+(``runs/gatesim_bist_t9.txt``). The scan shift through every chain of the
+final netlists ran inside ``make signoff`` (``checks-sim``).
