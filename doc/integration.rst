@@ -389,7 +389,8 @@ supplies at its own supply pins, with the results below.
                                         VSS 0.543 % (3.42 mV)
    ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S24
                                         VSS 0.290 % (1.83 mV)
-TOP_IR_ROW
+   ``dbc_top``          2%     12.6 mV  VDD 0.544 % (3.43 mV),             S25
+                                        VSS 0.619 % (3.90 mV)
    ===================  =====  =======  =================================  ====
 
 The tile's miss sits at two core-clock buffers (a leaf buffer and the tree
@@ -398,7 +399,10 @@ VDD rail at its dead end beside slice 4, 2.5 um from the channel's only M5
 pair; the rail's M1 and M2 carry their current that far. The analysis adds
 3.5 mW to every 256x128 SRAM and 2.0 mW to every 256x64 SRAM at full
 access. The power at SS was 65.903 mW for a tile (S23), 11.582 mW for the
-propagation partition (S24) and TOP_POWER for the engine (S25). These
+propagation partition (S24); the top's sign-off reported 27.395 mW (S25),
+with the partitions counted only as far as their views state power (S14
+reported 302.22 mW for the engine on run T6; the difference is not traced).
+These
 figures are estimates, because the SRAM views are typical only.
 
 8 Test
@@ -473,63 +477,70 @@ A run proceeds as follows:
    ``bist_done`` has risen.
 
 The testbench's BIST run ended after 10,283 core cycles with no fail (figure
-of sign-offs S12, S13 and S14), and the same run passed on the final
-netlists of all levels from the time of sign-off S7 (``make gatesim-bist``).
+of sign-offs S23, S24 and S25), and the same run passed on the final
+netlists of release 1.0 (runs P15E, P13F and T9, ``make gatesim-bist``):
+41 of 41 macros, at most 11 active at once, the status read back over
+AHB-Lite from three reset states.
 
 9 Known misses
 ==============
 
-The design is not signed off. In the last full sign-offs the tile (S12, run
-P12) and the propagation partition (S13, run P12E) ended SIGNOFF OPEN, and
-the top (S14, run T6, without its ECO, which its judge rejected) ended
-SIGNOFF FAIL on a stale pending row and on its unrecorded figures. Every
-other miss is listed below as it stands in the pending list.
+The design is not signed off. In the sign-offs of release 1.0 (``make
+signoff`` on commit 7173d97) the tile (S23, run P15E) and the propagation
+partition (S24, run P13F) ended SIGNOFF OPEN and the top (S25, run T9)
+SIGNOFF FAIL, on a clock slew miss that had no pending row in that commit.
+Every miss is listed below as it stands in the pending list.
 
 .. table:: Open misses
 
-   ================================  ================================================================
-   Item                              Miss and run
-   ================================  ================================================================
-   ``dbc_propagation:slack``         setup -3.2 ps at SS on 2 of 13,803 endpoints (count_q[4] into
-                                     u_merge/visited[300]) and -3.1 ps on 2 frontier outputs against
-                                     the 25% budget (frontier_bits[925]); hold passes; sign-off S13
-                                     on run P12E
-   ``dbc_propagation:electrical``    10 pins over the 0.32 ns slew limit at SS (worst
-                                     u_merge/place7311/A 0.365 ns); every scan input has its port
-                                     buffer; sign-off S13 on run P12E
-   Flat timing                       flat timing on the sign-off outputs of S12, S13 and S14 fails:
-                                     setup -87.3 ps at SS in func and bist (the top's input
-                                     s_axis_tdata[20]; scan inputs into the partitions' first chain
-                                     flops -82.0 ps), hold -42.1 ps at SS and -39.3 ps at FF
-                                     (broadcast and reset registers into the tiles' input registers)
-   ``dbc_top:slack``                 setup passes at every mode and corner; hold -37.9 ps at FF on
-                                     128 of 11,746 endpoints and -35.8 ps at SS on 10 (scan inputs
-                                     into the partitions' scan_in pins, worst scan_in[28] into
-                                     u_tile_east_far scan_in[4]), left by a flow hold repair spent on
-                                     scan-enable pins (run T6, sign-off S14)
-   ``dbc_top:electrical``            39 pins over the 0.32 ns slew limit at SS (worst place9151/A
-                                     0.493 ns); port buffers pass; run T6, sign-off S14
-   ``dbc_top:clocks``                clock slew 84.2 ps at TT on 14 of 2,810 clock pins (worst
-                                     u_broadcast/side_epsilon[41]) against 60 ps; port skew passes;
-                                     run T6, sign-off S14
-   ``dbc_tile:slack``                setup -6.7 ps at SS on 5 of 14,525 endpoints (chain_in_data[295]
-                                     into u_chain/far_data[295]); hold -8.0 ps at FF on 18
-                                     (frontier_valid into u_frontier/incoming_valid) and -1.8 ps at
-                                     SS on 2 (scan_in[5] into word_last SI); sign-off S12 on run P12
-   ``dbc_tile:electrical``           92 pins over the 0.32 ns slew limit at SS (worst input248/A
-                                     0.396 ns: chain_in_data[148] runs 138 um from its east-edge pin
-                                     to the input buffer that the placer put beside its loads),
-                                     sign-off S12 on run P12
-   ``dbc_tile:routing``              7 router markers, M4 shorts to VSS at the east pin edges of the
-                                     mirrored slices 2 and 6 (read data 47, 70, 72 and 34) after the
-                                     router's twelfth pass, sign-off S12 on run P12
-   ``dbc_tile:lvs``                  1 short joining VSS and sram_read_data[47] and [72] of slice 2
-                                     and [34] of slice 6, from those markers, sign-off S12 on run P12
-   ``dbc_tile:ir``                   static drop 1.16% on VDD against 1%, at a core-clock delay
-                                     buffer in the top row (135.1 um, 157.4 um); VSS passes; sign-off
-                                     S12 on run P12 (S9: 2.33% under the slice row, fixed by the
-                                     grid)
-   ``dbc_top:levels``                the partitions' own sign-off runs stay open (tile S12,
-                                     propagation S13), so the top's levels check fails with them;
-                                     sign-off S14
-   ================================  ================================================================
+   ==================================  ================================================================
+   Item                                Miss and run
+   ==================================  ================================================================
+   ``dbc_propagation:slack``           setup -7.3 ps at SS on 5 of 1,066 output endpoints against the
+                                       25% frontier budget (frontier_bits[869]: the ECO now puts a
+                                       BUFx4 at each far frontier output under 10 ps of slack, and the
+                                       repairs left it at BUFx4, 84.9 ps into the 50 fF port load; a
+                                       trial with a BUFx12f there passed every output, run P13x);
+                                       register paths and hold pass; sign-off S24 on run P13F (S21:
+                                       -7.4 ps on P13E)
+   Flat timing                         flat timing from the hand-off's netlists, SPEF and timer-written
+                                       standalone SDCs of release 1.0 (P15E, P13F, T9) fails: setup
+                                       -10.4 ps at SS in func and bist (scan_in[7] into
+                                       u_tile_west_far/u_chain/far_data[438], met in the top's own
+                                       sign-off), hold -30.9 ps at FF (scan_in[24] into
+                                       u_tile_east_far/u_chain/row_out_data[123], read at -30.5 ps by
+                                       S25; broadcast cfg_weights into the west far tile -23.2 ps);
+                                       make handoff on a fresh clone of af85912
+   ``dbc_top:slack``                   setup passes at every mode and corner; hold -30.5 ps at FF on 80
+                                       of 11,746 endpoints, -23.2 ps at TT on 4 and -10.0 ps at SS on 2
+                                       (scan inputs into the partitions' scan_in pins, worst
+                                       scan_in[24] into u_tile_east_far scan_in[0]): the port budgets
+                                       count from the port registers' clock, which the global-route
+                                       estimates made 44 ps slower than the routed wires; the flow's
+                                       repair on global routes reached +15.0 ps, the routed database
+                                       read -38.5 ps, and the ECO that mended it (-1.4 ps, no router
+                                       marker after routing the whole top again) was rejected for 117
+                                       slew pins; run T9, sign-off S25
+   ``dbc_top:electrical``              45 pins over the 0.32 ns slew limit at SS (worst place8374/A
+                                       0.493 ns): inputs of the channel buffers behind strip-to-channel
+                                       nets of about 210 um that the global router puts on M2 and M3;
+                                       run T9, sign-off S25
+   ``dbc_tile:electrical``             1 pin over the 0.32 ns slew limit at SS (input366/A 0.3335 ns:
+                                       the port wire of chain_in_data[254] runs 135 um from the east
+                                       edge to its input buffer beside the chain logic, and the ECO
+                                       buffers only input ports that drive logic); sign-offs S20 and
+                                       S23 on run P15E
+   ``dbc_tile:ir``                     static drop 1.032% on VDD against 1% (6.5 mV at the core-clock
+                                       delay buffer u_slices/delaybuf_3_core_clk in the top row, 135.1
+                                       um, 157.4 um), with an M6 pair along the north edge (S12: 1.16%,
+                                       S17: 1.035%); VSS passes; sign-offs S20 and S23 on run P15E
+   ``dbc_top:levels``                  the partitions' own sign-off runs stay open (tile S23,
+                                       propagation S24), so the top's levels check fails with them;
+                                       sign-off S25 on run T9
+   ``dbc_top:clocks``                  clock slew 63.0 ps at TT on 5 of 2,810 clock pins
+                                       (u_detection_list/g_list[0].u_collar/func_read_data[53] and its
+                                       leaf) against 60 ps; T8 passed this check (S22) with the same
+                                       tree settings, and the cause in T9's tree is not yet traced; run
+                                       T9, sign-off S25
+   ==================================  ================================================================
+

@@ -74,13 +74,28 @@ best routed databases.
                        of 11, 11, 10 and 9 macros)
    handoff-scan        tile 8 chains of 830 to 834; propagation 8 chains of 856 to
                        858; top 44 chains of 302 to 858
-HANDOFF_SDC_ROW
+   handoff-netlist     every level's sign-off netlist equals its final netlist
+   handoff-sdc         9 files (3 levels x func, shift, bist) with their clocks and
+                       plain commands
    ==================  ==============================================================
 
 The SRAMs stand in the merged GDS as empty abstract cells, since the
 platform gives them no layout.
 
-FLAT_TIMING_TEXT
+The netlist, SPEF, SDC and flat timing targets first ran inside ``make
+signoff`` on 7173d97, where the layout check of that commit compared each
+level's final database with the sign-off's copy byte for byte and stopped
+them: the sign-off writes its own database (the tile's differed by 954
+bytes, the netlists are equal). The check now compares the netlists
+(commit af85912; seen failing with T8's netlist against T9's sign-off),
+and ``make handoff`` ran in full on a fresh clone of af85912 with the same
+build folder: every check above passed, and flat timing from exactly the
+delivered files failed (622 s, exit 2; ``runs/flat_timing_t9.txt``): setup
+-10.4 ps at SS in func and bist (``scan_in[7]`` into the west far tile's
+``u_chain/far_data[438]``), hold -30.9 ps at FF in func and bist
+(``scan_in[24]`` into the east far tile's ``u_chain/row_out_data[123]``)
+and -17.6 ps in shift. The top's own sign-off S25 reads the same hold path
+at -30.5 ps.
 
 The BIST run on these final netlists (``make gatesim-bist``, in the work
 folder) passed: 3 starts, 10,283 BIST cycles, 41 of 41 macros with at most

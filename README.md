@@ -32,14 +32,55 @@ that run, and the open items are listed below and in `signoff/pending`.
 The hand-off folder (`make handoff`: merged GDS, partition LEF and
 Liberty, BIST macro map, scan chain description, level netlists and SPEF,
 standalone SDC per level and mode, flat timing from exactly those files)
-was built from the same clone, from the best routed databases: tile P15E,
-propagation partition P13F and top T9 (`runs/handoff.rst`).
+was built by `make handoff` on a fresh clone of commit af85912, which
+differs from 7173d97 only in the hand-off's layout check (622 s, every
+hand-off check passes, flat timing fails), from the same build folder and
+the best routed databases: tile P15E, propagation partition P13F and top
+T9 (`runs/handoff.rst`).
 
-RELEASE_STATUS
+Verdicts of the release run:
+
+- tile, S23 on run P15E: SIGNOFF OPEN, 25 checks pass (setup +5.7 ps,
+  hold +5.8 ps, routing, DRC and LVS among them); open: static drop 1.032%
+  on VDD at two core-clock buffers in the top row, and 1 slew pin
+  (0.3335 ns, a 135 um input port wire).
+- propagation partition, S24 on run P13F: SIGNOFF OPEN, 26 checks pass;
+  open: output setup -7.3 ps on 5 of 1,066 frontier outputs.
+- top, S25 on run T9: SIGNOFF FAIL, 24 checks pass (setup in every mode, DRC, LVS, routing and IR among them); failed: clocks, for which that commit had no pending row; open: hold -30.5 ps at FF on 80
+  endpoints, 45 slew pins, clock slew 63.0 ps at TT on 5 clock pins, and
+  the partitions' open verdicts (levels).
+- own checks: scan chains and shift on every level, reset simulation, SLVT share and utilization pass (`make signoff`); flat timing fails: setup -10.4 ps at SS, hold -30.9 ps at FF (`make handoff` on a clean clone of af85912, since the hand-off check in 7173d97 compared databases that the sign-off rewrites and stopped flat timing there).
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from one `make signoff` on a clean clone of commit 7173d97
+with the machine's build folder (started 2026-12-26 04:17 UTC, 4,175 s,
+status 1), whose `signoff run --record` runs are S23 (tile, run P15E), S24
+(propagation, run P13F) and S25 (top, run T9), and from the runs named in
+the table. Verdict lines: `runs/makesignoff_t9.txt`; full reports:
+`runs/signoff/`. Earlier sign-offs are kept there under their names.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation -7.3 ps on 5 of 1,066 frontier outputs, register paths pass; top passes in every mode | S23, S24, S25 |
+| Hold | no violation | tile +5.8 ps; propagation +10.6 ps; top -30.5 ps at FF on 80 of 11,746 endpoints (scan inputs into the partitions, worst scan_in[24] into the east far tile) | S23, S24, S25 |
+| Flat timing | setup and hold met across levels | FAIL: setup -10.4 ps at SS in func and bist (scan_in[7] into the west far tile's u_chain/far_data[438]), hold -30.9 ps at FF (scan_in[24] into the east far tile, as the top's own S25 reads it at -30.5 ps; broadcast configuration into the west far tile -23.2 ps) | `runs/flat_timing_t9.txt` (`make signoff`) |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S23 |
+| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S23 |
+| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t9.txt`) |
+| Coverage | 90% of lines and branches | passes at every level | S23, S24, S25 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S23, S24, S25 |
+| Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist; tile 8 chains of 830 to 834 flops, propagation 8 of 856 to 858, top 44 of 302 to 858 | `make signoff` |
+| Static IR drop | 1% in a partition, 2% at the top | tile VDD 1.032% (miss), VSS 0.543%; propagation 0.290%; top 0.619% | S23, S24, S25 |
+| DRC and LVS | no error beyond a stock block's | pass at every level (DRC, LVS and routing) | S23, S24, S25 |
+| Clock slew | 60 ps at TT | tile and propagation pass; top 63.0 ps on 5 of 2,810 clock pins (miss) | S23, S24, S25 |
+| Slew | 0.32 ns at SS | tile 1 pin (0.3335 ns); propagation passes; top 45 pins (worst 0.493 ns) | S23, S24, S25 |
+| SLVT share | at most 32% of cells | tile 14.2%, propagation 12.5%, top 14.4%, engine 13.9% | `make signoff` |
+| Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 0.536 utilization, propagation 0.470, top 0.691; channels 10.34 to 10.37 um | `make signoff` |
+| Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
+
+Die areas: tile 209.088 x 159.84 um (33,421 um2), propagation 89.424 x
+177.12 um (15,839 um2), top 992.30 x 231.12 um (229,341 um2).
 
 ## Required tools
 
