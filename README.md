@@ -64,7 +64,7 @@ the table. Verdict lines: `runs/makesignoff_t9.txt`; full reports:
 |---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation -7.3 ps on 5 of 1,066 frontier outputs, register paths pass; top passes in every mode | S23, S24, S25 |
 | Hold | no violation | tile +5.8 ps; propagation +10.6 ps; top -30.5 ps at FF on 80 of 11,746 endpoints (scan inputs into the partitions, worst scan_in[24] into the east far tile) | S23, S24, S25 |
-| Flat timing | setup and hold met across levels | FAIL: setup -10.4 ps at SS in func and bist (scan_in[7] into the west far tile's u_chain/far_data[438]), hold -30.9 ps at FF (scan_in[24] into the east far tile, as the top's own S25 reads it at -30.5 ps; broadcast configuration into the west far tile -23.2 ps) | `runs/flat_timing_t9.txt` (`make signoff`) |
+| Flat timing | setup and hold met across levels | FAIL: setup -10.4 ps at SS in func and bist (scan_in[7] into the west far tile's u_chain/far_data[438]), hold -30.9 ps at FF (scan_in[24] into the east far tile, as the top's own S25 reads it at -30.5 ps; broadcast configuration into the west far tile -23.2 ps) | `runs/flat_timing_t9.txt` (`make handoff` on a clean clone of af85912) |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S23 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S23 |
 | BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t9.txt`) |
