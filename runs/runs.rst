@@ -70,6 +70,8 @@ has been routed yet, so there is no DRC count.
    P13x   dbc_propagation   2      ECO trial   -0.4      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
    T9     dbc_top           2      6_final     +24.0     n/a        -38.5      0         0           n/a     224,075 (988.0 x 226.8)
    T9E    dbc_top           2      ECO         +14.1     n/a        -1.4       0         0           n/a     224,075 (988.0 x 226.8)
+   P15G   dbc_tile          2      ECO         -11.4     n/a        +3.3       0         479         0.56    31,845 (204.8 x 155.5)
+   P13G   dbc_propagation   2      ECO         -0.3      n/a        +10.7      0         0           0.53    14,706 (85.1 x 172.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -166,6 +168,12 @@ it with a BUFx12f at those outputs on a copy, not taken into the build
 figures are the ECO step's extraction of the routed database, T9E the
 judge's reading of the ECO that routed the whole top again, rejected for
 its slew pins (117 against 45; section 34).
+P15G is the tile's ECO with a BUFx12f at far input ports near the slew
+limit ahead of the repairs and two clock buffers moved off a rail's dead
+end, rejected by its judge (setup -11.4 ps, 479 router markers); P13G the
+propagation ECO with a BUFx12f at far outputs, kept, whose trial sign-off
+read setup -0.3 ps on one internal endpoint with every output passing
+(section 36).
 ``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 

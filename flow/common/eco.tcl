@@ -108,8 +108,10 @@ utl::info FLW 983 "$input_buffers input ports buffered."
 # with the 50 fF port load at the far end (setup -7.4 ps, sign-off S21).
 # An output port whose driver stands beyond 30 um of its pin and whose
 # setup slack is under 10 ps gets a buffer beside the pin, ahead of the
-# repairs, which size it. Ports that miss only on slew are left to the
-# repairs: buffered at the pin, the tile's scan_out[2] (slew 405.9 ps,
+# repairs. A BUFx4 there was left at BUFx4 by the repairs and drove the
+# port load in 84.9 ps (-7.3 ps, run P13F, sign-off S24); a BUFx12f passed
+# every frontier output (trial P13x). Ports that miss only on slew are
+# left to the repairs: buffered at the pin, the tile's scan_out[2] (slew 405.9 ps,
 # slack +56.1 ps) came out of the repairs behind a BUFx2 at -11.3 ps
 # (first attempt of this step, rejected by the judge).
 set port_reach [expr {round(30.0 * $dbu)}]
@@ -144,7 +146,7 @@ foreach bterm [$block getBTerms] {
   if {$slack >= $slack_near} {
     continue
   }
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
     -buffer_name eco_far_buffer_$far_buffers -net_name eco_far_net_$far_buffers \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   utl::info FLW 967 [format "Buffer added at output port %s, driven by %s %.1f um from the pin (slack %.1f ps)." \
@@ -152,6 +154,7 @@ foreach bterm [$block getBTerms] {
   incr far_buffers
 }
 utl::info FLW 968 "$far_buffers far output ports buffered."
+
 
 # A level can bound the wire between buffers: the top's nets from its
 # strips into the channels between partitions ran 210 um on M2 and M3 behind
@@ -161,7 +164,15 @@ if {[info exists ::env(DBC_ECO_MAX_WIRE)]} {
   lappend design_args -max_wire_length $::env(DBC_ECO_MAX_WIRE)
 }
 repair_design -slew_margin 10 -cap_margin 10 {*}$design_args
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+# Setup is repaired to 5 ps past zero, and further on a level named here:
+# at 5 ps the propagation partition's judge and its sign-off read -0.3 ps on
+# state[1] into u_merge/frontier_valid[0] (run P13G).
+set setup_margins [dict create dbc_propagation 10]
+set setup_margin 5
+if {[dict exists $setup_margins $::env(DESIGN_NAME)]} {
+  set setup_margin [dict get $setup_margins $::env(DESIGN_NAME)]
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 
 # The hold repair here uses buffers only. With the delay cells freed, it
 # put an HB4xp67 on the tile's chain_in_data[227] that drove 12 fF of wire
@@ -175,6 +186,60 @@ if {[info exists ::env(DBC_ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(DBC_ECO_HOLD_MARGIN)
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# Far input ports
+# The tile's chain_in_data[254] runs 135 um from its pin to its input
+# buffer beside the chain logic and read 0.3335 ns of slew there at SS
+# against 0.32 (sign-offs S20 and S23). After the repairs, an input port
+# that feeds buffers only, whose nearest load stands beyond 60 um of its
+# pin and whose loads still see at least 95% of the slew limit, gets a
+# BUFx12f beside its pin. Put in ahead of the repairs, at 90% of the limit
+# (run P15G), the step took 82 ports, the hold repair then put a BUFx2 on
+# the long wire behind the new buffer (chain_in_data[192], -11.4 ps), and
+# the router ended at 479 markers among the new cells at the east edge;
+# with a BUFx4 and a reach of 30 um (run P15F) four chain input buffers
+# still saw up to 0.374 ns.
+set input_reach [expr {round(60.0 * $dbu)}]
+set slew_near [expr {0.95 * $::env(DBC_VIEW_MAX_TRANSITION)}]
+set far_inputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+      || [regexp {clk} [$bterm getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set nearest {}
+  set slew 0.0
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+      set buffers_only 0
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 974 "No timing pin for [$iterm getName]."
+    }
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {!$buffers_only || $nearest eq {} || $nearest <= $input_reach || $slew < $slew_near} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -buffer_name eco_far_input_$far_inputs -net_name eco_far_input_net_$far_inputs \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  utl::info FLW 966 [format "Buffer added at input port %s, nearest load %.1f um from the pin (slew %.1f ps)." \
+    [$bterm getName] [expr {double($nearest) / $dbu}] $slew]
+  incr far_inputs
+}
+utl::info FLW 965 "$far_inputs far input ports buffered."
 
 # Port buffers
 # Scan stitching after placement joined the top's own scan_out ports 41 and
@@ -209,6 +274,33 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 992 "$port_buffers output ports buffered."
 
+# Cells moved to a better fed rail
+# The tile's static drop peaked at 1.0317% of VDD (6.5 mV, sign-off S23 on
+# run P15E) at two abutting BUFx8 clock buffers at 134.73 um in the top two
+# rows, where the rail at y 157.41 um is fed only from the M5 strap at
+# 137.59 um, 2.5 um east (the row ends at slice 4's SRAM to the west); the
+# next worst node read 3.3 mV. They move beside that strap, so that their
+# current enters the rail at the via rather than at its dead end.
+set moves [dict create dbc_tile {
+  clkbuf_leaf_2_core_clk        137.376 157.41
+  u_slices/delaybuf_3_core_clk  137.376 157.14
+}]
+set moved {}
+if {[dict exists $moves $::env(DESIGN_NAME)]} {
+  foreach {name mx my} [dict get $moves $::env(DESIGN_NAME)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 964 "No instance $name to move."
+    }
+    lassign [$inst getLocation] ox oy
+    $inst setLocation [expr {round($mx * $dbu)}] [expr {round($my * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict set moved $name 1
+    utl::info FLW 963 [format "Moved %s from (%.3f, %.3f) to (%.3f, %.3f) um." $name \
+      [expr {double($ox) / $dbu}] [expr {double($oy) / $dbu}] $mx $my]
+  }
+}
+
 # Legalisation
 # Only new cells and cells of a new size move, so that the nets of the
 # cells around them keep their wires.
@@ -216,7 +308,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [dbc_footprint [$inst getMaster]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

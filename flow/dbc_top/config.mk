@@ -73,8 +73,17 @@ export CTS_CLUSTER_DIAMETER   = 15
 # The tree builder's clusters still sprawled: 24 of 282 leaf nets spanned
 # more than 40 um (run T6, up to 153 um, clock slew 84.2 ps at TT in S14).
 # Leaves are split after the tree, before the shared post-tree steps.
-export DBC_LEAF_SPAN          = 40
+# At 40 um, a leaf of 33 um with its BUFx8 at one end gave 63.0 ps of clock
+# slew at TT on u_detection_list/g_list[0].u_collar/func_read_data[53]
+# (clknet_leaf_117_core_clk_regs, run T9, sign-off S25).
+export DBC_LEAF_SPAN          = 25
 export POST_CTS_TCL           = $(DBC_FLOW)/dbc_top/post_cts.tcl
+
+# Longest clock and signal wires between buffers (um) after the tree
+# (post_cts.tcl: the trunk's single wires to the far tiles, the strips' long
+# two-pin nets)
+export DBC_CLOCK_MAX_WIRE     = 80
+export DBC_MAX_WIRE           = 120
 
 # ============================================================================
 # Scan
@@ -102,4 +111,6 @@ export DBC_ECO_REROUTE        = all
 # The sign-off slew limit (ps), as the partitions give it to their views;
 # the ECO buffers a far port that is at or near it.
 export DBC_VIEW_MAX_TRANSITION = 320
-export DBC_ECO_HOLD_MARGIN    = 12
+# With 12 ps, the whole reroute left -1.4 ps (run T9E).
+export DBC_ECO_HOLD_MARGIN    = 25
+export DBC_ECO_MAX_WIRE       = $(DBC_MAX_WIRE)
