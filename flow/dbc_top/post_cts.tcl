@@ -3,8 +3,6 @@
 #                shared steps
 # ============================================================================
 
-source $::env(DBC_FLOW)/dbc_top/leaf_split.tcl
-
 # Long wires
 # Clock: the trunk reached the far tiles' clock pins over single wires of
 # about 170 um (31.6 fF behind a BUFx16f), whose delay scales little
@@ -25,6 +23,7 @@ source $::env(DBC_FLOW)/dbc_top/leaf_split.tcl
 # Signal wires are bounded to DBC_MAX_WIRE.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(DBC_CLOCK_MAX_WIRE)
+source $::env(DBC_FLOW)/dbc_top/leaf_split.tcl
 repair_design -max_wire_length $::env(DBC_MAX_WIRE) \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
