@@ -72,6 +72,10 @@ has been routed yet, so there is no DRC count.
    T9E    dbc_top           2      ECO         +14.1     n/a        -1.4       0         0           n/a     224,075 (988.0 x 226.8)
    P15G   dbc_tile          2      ECO         -11.4     n/a        +3.3       0         479         0.56    31,845 (204.8 x 155.5)
    P13G   dbc_propagation   2      ECO         -0.3      n/a        +10.7      0         0           0.53    14,706 (85.1 x 172.8)
+   P15H   dbc_tile          2      ECO         +4.6      n/a        +3.2       0         0           0.56    31,845 (204.8 x 155.5)
+   P13H   dbc_propagation   2      ECO         +7.9      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
+   T10    dbc_top           2      6_final     +21.7     n/a        -26.4      0         0           n/a     224,075 (988.0 x 226.8)
+   T10E   dbc_top           2      ECO         -37.1     n/a        +2.9       0         0           n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -173,7 +177,11 @@ limit ahead of the repairs and two clock buffers moved off a rail's dead
 end, rejected by its judge (setup -11.4 ps, 479 router markers); P13G the
 propagation ECO with a BUFx12f at far outputs, kept, whose trial sign-off
 read setup -0.3 ps on one internal endpoint with every output passing
-(section 36).
+(section 36). P15H and P13H are the ECOs of the same pass kept (far inputs
+after the repairs; setup margin 10 ps on the propagation partition). T10 is
+the top on their views; its figures are the ECO step's extraction of the
+routed database, T10E the judge's reading of its ECO, rejected for setup
+(sections 37 to 39).
 ``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 
