@@ -83,7 +83,8 @@ ci: bench early check-floorplan-gpl
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. The partitions build side by side, and each
-# partition's sign-off runs while the top is laid out on its views. Every
+# partition's sign-off runs while the top is laid out on its views; the
+# top's own sign-off starts once theirs have ended. Every
 # sign-off and check runs whatever the verdict of another; the target fails
 # if any of them fails, and prints each level's verdict and the wall time.
 # Each sign-off records its figures in runs/signoff.csv, which is committed
@@ -93,6 +94,14 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: report-%
 	mkdir -p $(DBC_BUILD)/verdicts
 	$(SIGNOFF) run signoff/$*.toml --record > $(DBC_BUILD)/verdicts/$*.log 2>&1; \
 	  echo $$? > $(DBC_BUILD)/verdicts/$*.status; tail -1 $(DBC_BUILD)/verdicts/$*.log
+
+# The top's check 'levels' reads each partition's own run under build/signoff
+# as it stands when the top's run starts: started beside them, the top's
+# sign-off found their folders emptied for their new runs and failed levels
+# ("no run of its own has judged this GDS") although both partitions then
+# passed (first run of release 1.1). The top's run therefore waits for
+# theirs; its layout and reports still run beside them.
+signoff-dbc_top: | signoff-dbc_tile signoff-dbc_propagation
 
 signoff:
 	@start=$$(date +%s); status=0; rm -rf $(DBC_BUILD)/verdicts; \
