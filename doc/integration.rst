@@ -385,24 +385,25 @@ supplies at its own supply pins, with the results below.
    ===================  =====  =======  =================================  ====
    Level                Share  Limit    Result                             Run
    ===================  =====  =======  =================================  ====
-   ``dbc_tile``         1%     6.3 mV   VDD 1.0317 % (6.50 mV, missed),    S23
+   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S26
                                         VSS 0.543 % (3.42 mV)
-   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S24
+   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S27
                                         VSS 0.290 % (1.83 mV)
-   ``dbc_top``          2%     12.6 mV  VDD 0.544 % (3.43 mV),             S25
-                                        VSS 0.619 % (3.90 mV)
+   ``dbc_top``          2%     12.6 mV  VDD 0.560 % (3.53 mV),             S28
+                                        VSS 0.755 % (4.75 mV)
    ===================  =====  =======  =================================  ====
 
-The tile's miss sits at two core-clock buffers (a leaf buffer and the tree
-builder's delay buffer, about 25 uW each at SS) that abut on the top row's
-VDD rail at its dead end beside slice 4, 2.5 um from the channel's only M5
-pair; the rail's M1 and M2 carry their current that far. The analysis adds
-3.5 mW to every 256x128 SRAM and 2.0 mW to every 256x64 SRAM at full
-access. The power at SS was 65.903 mW for a tile (S23), 11.582 mW for the
-propagation partition (S24); the top's sign-off reported 27.395 mW (S25),
-with the partitions counted only as far as their views state power (S14
-reported 302.22 mW for the engine on run T6; the difference is not traced).
-These
+The tile's drop had peaked at 1.0317% (S23) at two core-clock buffers (a
+leaf buffer and the tree builder's delay buffer, about 25 uW each at SS)
+that abutted at the west end of the top rows' shared VDD rail, which is
+fed only from the M5 strap 2.5 um east of them; the ECO moves both under
+that strap (``flow/common/eco.tcl``), and the lowest node is now elsewhere
+(``clkload0``). The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW
+to every 256x64 SRAM at full access. The power at SS was 65.903 mW for a
+tile (S26), 11.583 mW for the propagation partition (S27); the top's
+sign-off reported 27.943 mW (S28), with the partitions counted only as far
+as their views state power (S14 reported 302.22 mW for the engine on run
+T6; the difference is not traced). These
 figures are estimates, because the SRAM views are typical only.
 
 8 Test
