@@ -486,62 +486,39 @@ AHB-Lite from three reset states.
 9 Known misses
 ==============
 
-The design is not signed off. In the sign-offs of release 1.0 (``make
-signoff`` on commit 7173d97) the tile (S23, run P15E) and the propagation
-partition (S24, run P13F) ended SIGNOFF OPEN and the top (S25, run T9)
-SIGNOFF FAIL, on a clock slew miss that had no pending row in that commit.
-Every miss is listed below as it stands in the pending list.
+The design is not signed off. In the sign-offs of release 1.1 (``make
+signoff`` on commit 934dfb2) the tile (S26, run P15H) and the propagation
+partition (S27, run P13H) reached SIGNOFF PASS; the top (S28, run T10)
+ended SIGNOFF FAIL on its levels check, whose run had started beside the
+partitions' runs, and open on hold and slew. Every miss is listed below as
+it stands in the pending list.
 
 .. table:: Open misses
 
    ==================================  ================================================================
    Item                                Miss and run
    ==================================  ================================================================
-   ``dbc_propagation:slack``           setup -7.3 ps at SS on 5 of 1,066 output endpoints against the
-                                       25% frontier budget (frontier_bits[869]: the ECO now puts a
-                                       BUFx4 at each far frontier output under 10 ps of slack, and the
-                                       repairs left it at BUFx4, 84.9 ps into the 50 fF port load; a
-                                       trial with a BUFx12f there passed every output, run P13x);
-                                       register paths and hold pass; sign-off S24 on run P13F (S21:
-                                       -7.4 ps on P13E)
    Flat timing                         flat timing from the hand-off's netlists, SPEF and timer-written
-                                       standalone SDCs of release 1.0 (P15E, P13F, T9) fails: setup
-                                       -10.4 ps at SS in func and bist (scan_in[7] into
-                                       u_tile_west_far/u_chain/far_data[438], met in the top's own
-                                       sign-off), hold -30.9 ps at FF (scan_in[24] into
-                                       u_tile_east_far/u_chain/row_out_data[123], read at -30.5 ps by
-                                       S25; broadcast cfg_weights into the west far tile -23.2 ps);
-                                       make handoff on a fresh clone of af85912
-   ``dbc_top:slack``                   setup passes at every mode and corner; hold -30.5 ps at FF on 80
-                                       of 11,746 endpoints, -23.2 ps at TT on 4 and -10.0 ps at SS on 2
-                                       (scan inputs into the partitions' scan_in pins, worst
-                                       scan_in[24] into u_tile_east_far scan_in[0]): the port budgets
-                                       count from the port registers' clock, which the global-route
-                                       estimates made 44 ps slower than the routed wires; the flow's
-                                       repair on global routes reached +15.0 ps, the routed database
-                                       read -38.5 ps, and the ECO that mended it (-1.4 ps, no router
-                                       marker after routing the whole top again) was rejected for 117
-                                       slew pins; run T9, sign-off S25
-   ``dbc_top:electrical``              45 pins over the 0.32 ns slew limit at SS (worst place8374/A
-                                       0.493 ns): inputs of the channel buffers behind strip-to-channel
-                                       nets of about 210 um that the global router puts on M2 and M3;
-                                       run T9, sign-off S25
-   ``dbc_tile:electrical``             1 pin over the 0.32 ns slew limit at SS (input366/A 0.3335 ns:
-                                       the port wire of chain_in_data[254] runs 135 um from the east
-                                       edge to its input buffer beside the chain logic, and the ECO
-                                       buffers only input ports that drive logic); sign-offs S20 and
-                                       S23 on run P15E
-   ``dbc_tile:ir``                     static drop 1.032% on VDD against 1% (6.5 mV at the core-clock
-                                       delay buffer u_slices/delaybuf_3_core_clk in the top row, 135.1
-                                       um, 157.4 um), with an M6 pair along the north edge (S12: 1.16%,
-                                       S17: 1.035%); VSS passes; sign-offs S20 and S23 on run P15E
-   ``dbc_top:levels``                  the partitions' own sign-off runs stay open (tile S23,
-                                       propagation S24), so the top's levels check fails with them;
-                                       sign-off S25 on run T9
-   ``dbc_top:clocks``                  clock slew 63.0 ps at TT on 5 of 2,810 clock pins
-                                       (u_detection_list/g_list[0].u_collar/func_read_data[53] and its
-                                       leaf) against 60 ps; T8 passed this check (S22) with the same
-                                       tree settings, and the cause in T9's tree is not yet traced; run
-                                       T9, sign-off S25
+                                       standalone SDCs of release 1.1 (P15H, P13H, T10) fails on hold
+                                       only: -25.4 ps at FF (scan_in[24] into
+                                       u_tile_east_far/u_chain/row_out_data[123], where the top's own
+                                       S28 reads -30.7 ps at the tile's pin), -20.9 ps at SS
+                                       (scan_in[12] into u_tile_west_near); setup passes (+15.3 ps at
+                                       SS; release 1.0 read -10.4 ps); make signoff on a fresh clone of
+                                       934dfb2
+   ``dbc_top:slack``                   setup passes at every mode and corner; hold -30.7 ps at FF on
+                                       170 of 11,746 endpoints, -21.3 ps at TT on 9 and -18.5 ps at SS
+                                       on 5 (scan inputs into the partitions' scan_in pins, worst
+                                       scan_in[29] into u_tile_east_far scan_in[5]): the partitions'
+                                       registers lag the top's port registers at FF more than at SS;
+                                       the ECO with a 25 ps hold margin (judge: hold +2.9 ps, no slew
+                                       pin, no marker) was rejected for setup -37.1 ps on scan_in[38]
+                                       into u_propagation scan_in[6], where the hold repair put two
+                                       more buffers ahead of an HB4xp67; run T10 (routed, no ECO)
+   ``dbc_top:electrical``              4 pins over the 0.32 ns slew limit at SS (worst
+                                       u_bist_controller/_409_/B 0.3514 ns): the loads of the bist_mode
+                                       input port, about 250 um from its pin, whose net the ECO buffers
+                                       (rejected for setup, see dbc_top:slack); run T10 (routed, no
+                                       ECO)
    ==================================  ================================================================
 
