@@ -102,3 +102,34 @@ folder) passed: 3 starts, 10,283 BIST cycles, 41 of 41 macros with at most
 11 at once, BIST status read back over AHB-Lite
 (``runs/gatesim_bist_t9.txt``). The scan shift through every chain of the
 final netlists ran inside ``make signoff`` (``checks-sim``).
+
+===================================
+Hand-off of release 1.1 (run T10)
+===================================
+
+``make handoff`` ran on a fresh clone of commit 8c33816 (the records of
+release 1.1; its build is that of 934dfb2) with the machine's build
+folder, on the final databases of the tile P15H, the propagation
+partition P13H and the top T10 and on the sign-off outputs of S26, S27 and
+S28. It ended after 756 s with exit 2: every hand-off check passed, and
+flat timing from exactly the delivered files failed on hold, with the
+figures of the release run's own flat timing (``runs/flat_timing_t10.txt``).
+
+.. table:: Hand-off checks of release 1.1
+
+   ==================  ==============================================================
+   Target              Verdict line
+   ==================  ==============================================================
+   handoff-gds         5 partition instances merged, 41 SRAMs (empty abstract cell)
+   handoff-abstracts   tile 2,505 pins, insertion 407.7/308.0/249.6 ps (SS/TT/FF);
+                       propagation 3,154 pins, insertion 318.1/239.5/194.0 ps
+   handoff-bist-map    41 macros agree with the interface specification (sessions
+                       of 11, 11, 10 and 9 macros)
+   handoff-scan        tile 8 chains of 830 to 834; propagation 8 chains of 856 to
+                       858; top 44 chains of 302 to 858
+   handoff-netlist     every level's sign-off netlist equals its final netlist
+   handoff-sdc         9 files (3 levels x func, shift, bist) with their clocks and
+                       plain commands
+   handoff-flat-timing FAIL on hold: -25.4 ps at FF, -20.9 ps at SS (func, bist),
+                       -15.7 ps at FF in shift; setup passes (+15.3 ps at SS)
+   ==================  ==============================================================

@@ -29,8 +29,13 @@ clone of it, with the machine's build folder, section "Targets and
 results"), recorded by the commit that carries this README and tagged
 `v1.1`. **The design is not signed off**: both partitions reach SIGNOFF
 PASS, the top does not (it is open on hold at FF on the scan inputs into the partitions and on 4 slew pins), and flat timing fails on hold (setup passes). The
-open items are listed below and in `signoff/pending`. Release 1.0 (tag
-`v1.0`, commit 7173d97) had no level signed off.
+open items are listed below and in `signoff/pending`. The hand-off folder
+(`make handoff`: merged GDS, partition LEF and Liberty, BIST macro map,
+scan chain description, level netlists and SPEF, standalone SDC per level
+and mode, flat timing from exactly those files) was built on a fresh clone
+of 8c33816 from the same build folder (756 s; every hand-off check passes,
+flat timing fails on hold; `runs/handoff.rst`). Release 1.0 (tag `v1.0`,
+commit 7173d97) had no level signed off.
 
 Verdicts of the release run:
 
