@@ -490,7 +490,8 @@ The design is not signed off. In the sign-offs of release 1.1 (``make
 signoff`` on commit 934dfb2) the tile (S26, run P15H) and the propagation
 partition (S27, run P13H) reached SIGNOFF PASS; the top (S28, run T10)
 ended SIGNOFF FAIL on its levels check, whose run had started beside the
-partitions' runs, and open on hold and slew. Every miss is listed below as
+partitions' runs, and open on hold and slew; run again alone after them
+(S29), it ended SIGNOFF OPEN with levels passing. Every miss is listed below as
 it stands in the pending list.
 
 .. table:: Open misses

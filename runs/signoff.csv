@@ -45,7 +45,7 @@ dbc_top,hold_slack_ns,-0.030737
 dbc_top,matrix_lane_cycles,262180
 dbc_top,max_delays_ns,1
 dbc_top,period_ns,1
-dbc_top,power_mw,27.9431
+dbc_top,power_mw,303.14
 dbc_top,setup_slack_ns,0.02922
 dbc_top,synth_cells,11509
 dbc_top,timed_endpoints,35501

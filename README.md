@@ -28,7 +28,7 @@ Release 1.1 is the build of commit 934dfb2 (`make signoff` from a clean
 clone of it, with the machine's build folder, section "Targets and
 results"), recorded by the commit that carries this README and tagged
 `v1.1`. **The design is not signed off**: both partitions reach SIGNOFF
-PASS, the top does not (it is open on hold at FF on the scan inputs into the partitions and on 4 slew pins), and flat timing fails on hold (setup passes). The
+PASS, the top does not (S29: SIGNOFF OPEN; it is open on hold at FF on the scan inputs into the partitions and on 4 slew pins), and flat timing fails on hold (setup passes). The
 open items are listed below and in `signoff/pending`. The hand-off folder
 (`make handoff`: merged GDS, partition LEF and Liberty, BIST macro map,
 scan chain description, level netlists and SPEF, standalone SDC per level
@@ -50,7 +50,10 @@ Verdicts of the release run:
   partitions' scan pins), 4 slew pins (0.3514 ns, the loads of the
   `bist_mode` input port); failed: levels, because the top's run started
   beside the partitions' runs and found their folders emptied (the make
-  target now starts it after them).
+  target now starts it after them). The top's sign-off run again alone on
+  the same databases after both partitions had passed (S29, recorded)
+  ended SIGNOFF OPEN, 26 checks pass, levels among them; open: slack and
+  electrical, as S28.
 - own checks: scan chains and shift on every level, reset simulation,
   the hand-off's SDC check, SLVT share and utilization pass; flat timing
   fails on hold: -25.4 ps at FF, -20.9 ps at SS, all on scan inputs into
@@ -73,7 +76,7 @@ names.
 | Flat timing | setup and hold met across levels | FAIL on hold: -25.4 ps at FF (scan_in[24] into the east far tile), -20.9 ps at SS (scan_in[12] into the west near tile); setup passes (+15.3 ps at SS) | `runs/flat_timing_t10.txt` (`make signoff`) |
 | Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S26 |
 | Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S26 |
-| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL; on the final netlists of release 1.0 (not run again on those of this release) | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t9.txt`) |
+| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release (P15H, P13H, T10) | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t10.txt`, 602 s) |
 | Coverage | 90% of lines and branches | passes at every level | S26, S27, S28 |
 | Mutants | 26 of 30 and 14 of 20 | passes at every level | S26, S27, S28 |
 | Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist | `make signoff` |
