@@ -26,8 +26,9 @@ strip, with each partition's scan pins on the south edge under it.*
 
 Release 1.1 is the build of commit 934dfb2 (`make signoff` from a clean
 clone of it, with the machine's build folder, section "Targets and
-results"), recorded by the commit that carries this README and tagged
-`v1.1`. **The design is not signed off**: both partitions reach SIGNOFF
+results"), recorded by commit 8c33816, which carries the tag `v1.1`;
+later commits add the hand-off, the top's second sign-off run and the
+gate-level BIST run. **The design is not signed off**: both partitions reach SIGNOFF
 PASS, the top does not (S29: SIGNOFF OPEN; it is open on hold at FF on the scan inputs into the partitions and on 4 slew pins), and flat timing fails on hold (setup passes). The
 open items are listed below and in `signoff/pending`. The hand-off folder
 (`make handoff`: merged GDS, partition LEF and Liberty, BIST macro map,
