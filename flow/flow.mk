@@ -61,6 +61,9 @@ dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
 # Stages
 # ============================================================================
 
+# A level's own ECO steps (stage_stamp.py keys them apart)
+$(foreach level,$(DBC_LEVELS),$(eval DBC_LEVEL_ECO_$(level) := $(sort $(wildcard $(DBC_ROOT)/flow/$(level)/eco_*.tcl))))
+
 define dbc_level_rules
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) \
         final-$(1) eco-$(1) report-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
@@ -101,13 +104,24 @@ final-$(1):
 # which the flow's final report and GDS are redone.
 # The ECO's log is made only after the final stage, also under make -j.
 eco-$(1): final-$(1)
-	$(MAKE) --no-print-directory $(DBC_BUILD)/$(1)/logs/6_eco.log
+	$(MAKE) --no-print-directory $(DBC_BUILD)/$(1)/logs/6_eco.log \
+	  $(if $(DBC_LEVEL_ECO_$(1)),$(DBC_BUILD)/$(1)/logs/6_eco_level.log)
 
+# The judge's database is kept as 6_1_base, from which a level's own ECO
+# steps start.
 $(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb $(DBC_ROOT)/flow/common/eco.tcl \
   $(DBC_ROOT)/flow/common/eco_extract.tcl $(DBC_ROOT)/flow/common/eco_judge.tcl $(DBC_ROOT)/flow/common/eco_figures.tcl
 	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco_extract.tcl,6_eco_extract)
 	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco.tcl,6_eco)
 	$$(call dbc_run,$(1),$(DBC_ROOT)/flow/common/eco_judge.tcl,6_eco_judge)
+	cp $(DBC_BUILD)/$(1)/results/6_1_fill.odb $(DBC_BUILD)/$(1)/results/6_1_base.odb
+	cp $(DBC_BUILD)/$(1)/results/6_1_fill.sdc $(DBC_BUILD)/$(1)/results/6_1_base.sdc
+	$$(call dbc_orfs,$(1)) do-6_report do-gds
+	touch $$@
+
+# A level's own ECO steps, in name order, each with its own judge among them
+$(DBC_BUILD)/$(1)/logs/6_eco_level.log: $(DBC_BUILD)/$(1)/logs/6_eco.log $(DBC_LEVEL_ECO_$(1))
+	$$(foreach step,$(DBC_LEVEL_ECO_$(1)),$$(call dbc_run,$(1),$$(step),6_$$(basename $$(notdir $$(step)))) && ) true
 	$$(call dbc_orfs,$(1)) do-6_report do-gds
 	touch $$@
 

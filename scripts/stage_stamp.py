@@ -37,6 +37,11 @@ REPORT_SCRIPTS = {"abstract.tcl", "report.tcl", "rotate_macro.tcl", "gate.tcl",
 # every current result after its inputs).
 ECO_SCRIPTS = ("eco.tcl", "eco_extract.tcl", "eco_judge.tcl", "eco_figures.tcl")
 
+# A level's own ECO steps (flow/LEVEL/eco_*.tcl) run after the flow's ECO,
+# from the database that its judge kept (6_1_base), and change only the
+# final stage. When they change, only their own make target is redone.
+LEVEL_ECO_LOG = "6_eco_level.log"
+
 
 # GDS records whose payload starts with the modification and access dates
 GDS_DATED = (0x0102, 0x0502)  # BGNLIB, BGNSTR
@@ -113,8 +118,9 @@ def main():
                                        f"flow/{level}/*.sdc")
                 if path.name not in LAYOUT_SETTINGS]
     settings_after = files(*(f"flow/common/{name}" for name in LAYOUT_SETTINGS))
+    level_eco = files(f"flow/{level}/eco_*.tcl")
     scripts = [path for path in files("flow/common/*.tcl", f"flow/{level}/*.tcl")
-               if path.name not in REPORT_SCRIPTS]
+               if path.name not in REPORT_SCRIPTS and path not in level_eco]
     views = [Path(view) for view in args.views]
     eco = files(*(f"flow/common/{name}" for name in ECO_SCRIPTS))
 
@@ -123,6 +129,8 @@ def main():
         "layout": digest(rtl + settings + settings_after + scripts, views),
         "eco": digest(eco),
     }
+    if level_eco:
+        stamp["level_eco"] = digest(level_eco)
     stamp_file = build / "stamp.json"
     previous = json.loads(stamp_file.read_text()) if stamp_file.is_file() else {}
 
@@ -135,6 +143,9 @@ def main():
     elif previous.get("eco") != stamp["eco"]:
         stale = stage_files(build, STAGES[-1:])
         reason = "ECO scripts changed"
+    elif previous.get("level_eco") != stamp.get("level_eco"):
+        stale = [path for path in [build / "logs" / LEVEL_ECO_LOG] if path.is_file()]
+        reason = "the level's own ECO scripts changed"
     else:
         stale = []
         reason = ""
@@ -151,7 +162,8 @@ def main():
     # the GDS stream reads) count as inputs too: dated before them, a current
     # GDS was streamed again at every make, with a new timestamp in its
     # header, which changed the top's view stamp each time.
-    inputs = rtl + settings + settings_after + scripts + eco + [view for view in views if view.is_file()]
+    inputs = rtl + settings + settings_after + scripts + eco + level_eco + \
+        [view for view in views if view.is_file()]
     objects = [path for path in (build / "objects").rglob("*") if path.is_file()] \
         if (build / "objects").is_dir() else []
     newest = max(path.stat().st_mtime for path in inputs + objects)
