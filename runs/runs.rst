@@ -76,6 +76,14 @@ has been routed yet, so there is no DRC count.
    P13H   dbc_propagation   2      ECO         +7.9      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
    T10    dbc_top           2      6_final     +21.7     n/a        -26.4      0         0           n/a     224,075 (988.0 x 226.8)
    T10E   dbc_top           2      ECO         -37.1     n/a        +2.9       0         0           n/a     224,075 (988.0 x 226.8)
+   T10F   dbc_top           2      pin ECO     crash     n/a        n/a        n/a       crash       n/a     224,075 (988.0 x 226.8)
+   T10G   dbc_top           2      pin ECO     +24.2     n/a        -7.8       0         0           n/a     224,075 (988.0 x 226.8)
+   T10H   dbc_top           2      pin ECO     +21.7     n/a        -1.6       0         0           n/a     224,075 (988.0 x 226.8)
+   T10I   dbc_top           2      pin ECO     +21.6     n/a        -1.8       0         0           n/a     224,075 (988.0 x 226.8)
+   T10J   dbc_top           2      pin ECO     +21.6     n/a        +1.3       0         0           n/a     224,075 (988.0 x 226.8)
+   T10K   dbc_top           2      pin ECO     +0.4      n/a        +5.9       0         0           n/a     224,075 (988.0 x 226.8)
+   T10L   dbc_top           2      pin ECO     stopped   n/a        n/a        n/a       stopped     n/a     224,075 (988.0 x 226.8)
+   T10M   dbc_top           2      pin ECO     +21.6     n/a        +6.5       0         0           n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -181,7 +189,12 @@ read setup -0.3 ps on one internal endpoint with every output passing
 after the repairs; setup margin 10 ps on the propagation partition). T10 is
 the top on their views; its figures are the ECO step's extraction of the
 routed database, T10E the judge's reading of its ECO, rejected for setup
-(sections 37 to 39).
+(sections 37 to 39). T10F to T10L are the top's own ECO steps after the
+flow's ECO (delay cells beside the partitions' input pins, buffers on the
+last long wires), each from T10's routed database, with their judge's
+figures (section 41): T10F stopped in its router, T10G was rejected for
+34 slew pins, T10H to T10K were kept in turn and each replaced by the
+next, T10L was stopped, T10M is the release's.
 ``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 

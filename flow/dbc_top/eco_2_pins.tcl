@@ -42,7 +42,7 @@ source $::env(DBC_FLOW)/common/eco_figures.tcl
 set hold_target 20.0
 # Setup slack left at SS after the cell's slow-corner delay, in ps
 set setup_guard 20.0
-# Delay cells and a buffer, from the platform's Liberty (INVBUF, RVT and
+# Delay cells and buffers, from the platform's Liberty (INVBUF, RVT and
 # LVT, FF and SS): rise delay at FF and at SS and output slew at SS, in ps,
 # at 20 ps of input slew, against the load in fF. The slow delay gets 15 ps
 # more for the slower input slews at the partitions' pins.
@@ -62,11 +62,22 @@ set cell_tables {
   HB4xp67_ASAP7_75t_R {0.36 0.72 1.44 2.88 5.76 11.52 23.04}
     {38.2 40.8 45.1 52.3 64.8 88.1 133.5} {72.3 78.3 88.1 104.7 134.1 190.2 300.9}
     {26.4 34.5 49.6 78.6 137.1 256.2 497.6}
+  BUFx2_ASAP7_75t_R {1.44 2.88 5.76 11.52 23.04 46.08}
+    {17.1 19.4 23.5 31.3 46.5 76.9} {29.9 35.2 44.8 63.5 100.5 174.3}
+    {16.8 26.5 46.3 86.6 167.9 331.1}
   BUFx4_ASAP7_75t_R {2.88 5.76 11.52 23.04 46.08}
     {22.6 25.3 29.7 37.8 53.4} {38.9 44.9 55.1 74.3 111.6}
     {21.1 30.9 50.5 90.6 172.3}
 }
 set slow_input_allowance 15.0
+# A cell is taken up in size below only within a slow allowance of 40 ps:
+# at 15 ps the cells taken up reached 0.4 ps of setup at
+# u_tile_east_far/scan_in[1] (run T10K), where the long wire brings the new
+# cell's input a slow slew. At 40 ps for the first choice too, seven scan
+# inputs of the propagation partition found no cell (run T10L, stopped),
+# u_propagation/scan_in[4] among them, which needs one (-1.6 ps at FF in
+# S29; +24.8 ps of setup after an HB1xp67 in T10K).
+set upsize_input_allowance 40.0
 # Highest slew at SS that a new cell may drive into a partition pin
 set slew_allowed 200.0
 # Wire of the stub from the cell to the pin, in fF (stubs of at most 7.6 um)
@@ -209,6 +220,7 @@ set skipped_setup 0
 set partial 0
 set count 0
 set stubs {}
+set upsizes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [string match fakeram* [$master getName]]} {
@@ -245,8 +257,9 @@ foreach inst [$block getInsts] {
       if {[dbc_interpolate $loads $slew_table $load] > $slew_allowed} {
         continue
       }
+      set slow_delay [dbc_interpolate $loads $slow_table $load]
       lappend options [list $cell [dbc_interpolate $loads $fast_table $load] \
-        [expr {[dbc_interpolate $loads $slow_table $load] + $slow_input_allowance}]]
+        [expr {$slow_delay + $slow_input_allowance}] [expr {$slow_delay + $upsize_input_allowance}]]
     }
     set options [lsort -real -index 1 $options]
     # The smallest cell that covers the miss within the setup guard; else
@@ -283,8 +296,61 @@ foreach inst [$block getInsts] {
     dbc_touch $net
     dbc_touch [$iterm getNet]
     lappend stubs $iterm
+    # The options left above the chosen cell, within the setup guard, for
+    # the check below
+    set larger {}
+    set above 0
+    foreach option $options {
+      lassign $option cell fast slow upsize_slow
+      if {$above && !([string is double -strict $setup] && $setup - $upsize_slow < $setup_guard)} {
+        lappend larger $cell
+      }
+      if {$cell eq $chosen} {
+        set above 1
+      }
+    }
+    dict set upsizes $pin_name $larger
     incr count
     incr inserted
+  }
+}
+
+# Each pin timed again with its new cell, and the cell replaced by the next
+# larger option while the pin stays under the target. The tables above
+# missed by up to 14 ps at broadcast pins (run T10J: a BUFx4 for 26.6 ps
+# gained 7.6 ps at u_tile_east_near/bcast_data[57]): the inverter ahead
+# sped up once the partition pin left its net, and the views' hold checks
+# ask more of the sharper slew that the new cell gives the pin (204.8 ps
+# there at 14 ps of slew; S29 read 178.1 ps at scan_in[5] with 68 ps).
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  dict for {name larger} $upsizes {
+    set iterm [$block findITerm $name]
+    if {![llength $larger]} {
+      continue
+    }
+    set hold [get_property [get_pins $name] slack_min]
+    if {![string is double -strict $hold] || $hold >= $hold_target} {
+      continue
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 860 "No delay cell drives $name."
+    }
+    replace_cell [$driver getName] [lindex $larger 0]
+    dict set upsizes $name [lrange $larger 1 end]
+    incr changed
+  }
+  utl::info FLW 861 "Round $round: $changed delay cells replaced by a larger one."
+  incr upsized $changed
+  if {!$changed} {
+    break
   }
 }
 utl::info FLW 844 "$candidates partition pins under the hold target of $hold_target ps:\

@@ -106,7 +106,7 @@ and Python 3 with NumPy.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on every level |
 | `make early` | constraints of every level by `signoff run --early` |
 | `make check-floorplan-gpl` | tile global placement, floorplan and scan check, and the check's own failure on two bad inputs |
-| `make final-LEVEL`, `make eco-LEVEL` | a level through routing, fill and GDS, then the scripted ECO on the routed database |
+| `make final-LEVEL`, `make eco-LEVEL` | a level through routing, fill and GDS, then the scripted ECO on the routed database, and at the top its own ECO steps after it (`flow/dbc_top/eco_*.tcl`: delay cells beside the partitions' input pins, buffers on the last long wires, their own judge) |
 | `make abstract-LEVEL` | a partition's LEF and its Liberty views, each corner in a session of its own |
 | `make clock-report` | clock arrival at the top's partition pins plus their insertion delay |
 | `make checks-sim`, `make flat-timing`, `make slvt-share`, `make utilization` | the project's own checks (scan chains and shift, reset simulation, flat timing, targets), each with a `-bad` target |
@@ -116,7 +116,8 @@ and Python 3 with NumPy.
 | `make ci` | what `.ci/run` runs (on a clean clone of commit 16585c9 with an empty HOME it exited 0 after 1,599 s; the floorplan check passed and both of its bad inputs failed as required) |
 
 Flow stages are redone when the content of their inputs changes
-(`scripts/stage_stamp.py`), not their dates.
+(`scripts/stage_stamp.py`), not their dates; a level's own ECO steps are
+keyed apart, so that a change in them redoes only their target.
 
 ## What is closed and open
 
