@@ -385,12 +385,12 @@ supplies at its own supply pins, with the results below.
    ===================  =====  =======  =================================  ====
    Level                Share  Limit    Result                             Run
    ===================  =====  =======  =================================  ====
-   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S26
+   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S30
                                         VSS 0.543 % (3.42 mV)
-   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S27
+   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S31
                                         VSS 0.290 % (1.83 mV)
-   ``dbc_top``          2%     12.6 mV  VDD 0.560 % (3.53 mV),             S28
-                                        VSS 0.755 % (4.75 mV)
+   ``dbc_top``          2%     12.6 mV  VDD 1.088 % (6.85 mV),             S32
+                                        VSS 1.079 % (6.80 mV)
    ===================  =====  =======  =================================  ====
 
 The tile's drop had peaked at 1.0317% (S23) at two core-clock buffers (a
@@ -400,11 +400,14 @@ fed only from the M5 strap 2.5 um east of them; the ECO moves both under
 that strap (``flow/common/eco.tcl``), and the lowest node is now elsewhere
 (``clkload0``). The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW
 to every 256x64 SRAM at full access. The power at SS was 65.903 mW for a
-tile (S26), 11.583 mW for the propagation partition (S27); the top's
-sign-off reported 27.943 mW (S28), with the partitions counted only as far
-as their views state power (S14 reported 302.22 mW for the engine on run
-T6; the difference is not traced). These
-figures are estimates, because the SRAM views are typical only.
+tile (S30), 11.583 mW for the propagation partition (S31), and 303.17 mW
+for the engine at the top (S32), which counts each partition with the
+power of its own sign-off run. The top's drop peaks at nodes over the
+near tiles (6.85 mV over ``u_tile_east_near``). S28, whose run had
+started while the partitions' runs emptied their folders, had read
+27.943 mW and 0.560 %; S29, run alone on the same layout, read 303.14 mW
+and 1.088 %, so S28's figures are not used here. These figures are
+estimates, because the SRAM views are typical only.
 
 8 Test
 ======
@@ -486,40 +489,12 @@ AHB-Lite from three reset states.
 9 Known misses
 ==============
 
-The design is not signed off. In the sign-offs of release 1.1 (``make
-signoff`` on commit 934dfb2) the tile (S26, run P15H) and the propagation
-partition (S27, run P13H) reached SIGNOFF PASS; the top (S28, run T10)
-ended SIGNOFF FAIL on its levels check, whose run had started beside the
-partitions' runs, and open on hold and slew; run again alone after them
-(S29), it ended SIGNOFF OPEN with levels passing. Every miss is listed below as
-it stands in the pending list.
-
-.. table:: Open misses
-
-   ==================================  ================================================================
-   Item                                Miss and run
-   ==================================  ================================================================
-   Flat timing                         flat timing from the hand-off's netlists, SPEF and timer-written
-                                       standalone SDCs of release 1.1 (P15H, P13H, T10) fails on hold
-                                       only: -25.4 ps at FF (scan_in[24] into
-                                       u_tile_east_far/u_chain/row_out_data[123], where the top's own
-                                       S28 reads -30.7 ps at the tile's pin), -20.9 ps at SS
-                                       (scan_in[12] into u_tile_west_near); setup passes (+15.3 ps at
-                                       SS; release 1.0 read -10.4 ps); make signoff on a fresh clone of
-                                       934dfb2
-   ``dbc_top:slack``                   setup passes at every mode and corner; hold -30.7 ps at FF on
-                                       170 of 11,746 endpoints, -21.3 ps at TT on 9 and -18.5 ps at SS
-                                       on 5 (scan inputs into the partitions' scan_in pins, worst
-                                       scan_in[29] into u_tile_east_far scan_in[5]): the partitions'
-                                       registers lag the top's port registers at FF more than at SS;
-                                       the ECO with a 25 ps hold margin (judge: hold +2.9 ps, no slew
-                                       pin, no marker) was rejected for setup -37.1 ps on scan_in[38]
-                                       into u_propagation scan_in[6], where the hold repair put two
-                                       more buffers ahead of an HB4xp67; run T10 (routed, no ECO)
-   ``dbc_top:electrical``              4 pins over the 0.32 ns slew limit at SS (worst
-                                       u_bist_controller/_409_/B 0.3514 ns): the loads of the bist_mode
-                                       input port, about 250 um from its pin, whose net the ECO buffers
-                                       (rejected for setup, see dbc_top:slack); run T10 (routed, no
-                                       ECO)
-   ==================================  ================================================================
-
+None is open. In the sign-offs of release 1.2 (``make signoff`` on commit
+c7bba34) every level reached SIGNOFF PASS: the tile (S30, run P15H), the
+propagation partition (S31, run P13H) and the top (S32, run T10M); the
+project's own checks passed too, flat timing from the hand-off's files
+among them (setup +15.3 ps at SS, hold +2.5 ps at FF on a tile reset,
+``runs/flat_timing_t10m.txt``). The pending list is empty. Release 1.1
+had left the top open on hold at the partitions' input pins (-30.7 ps at
+FF) and on 4 slew pins, and flat timing failing on hold; the top's own ECO
+steps (``flow/dbc_top/eco_*.tcl``) closed both.

@@ -19,73 +19,72 @@ and the chain, lanes and broadcast logic below the row.*
 
 <img src="runs/dbc_top_route.png" alt="dbc_top routed" width="800">
 
-*The assembled top routed (run T10): the partition row above the south
+*The assembled top routed (run T10M): the partition row above the south
 strip, with each partition's scan pins on the south edge under it.*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of commit 934dfb2 (`make signoff` from a clean
+Release 1.2 is the build of commit c7bba34 (`make signoff` from a clean
 clone of it, with the machine's build folder, section "Targets and
-results"), recorded by commit 8c33816, which carries the tag `v1.1`;
-later commits add the hand-off, the top's second sign-off run and the
-gate-level BIST run. **The design is not signed off**: both partitions reach SIGNOFF
-PASS, the top does not (S29: SIGNOFF OPEN; it is open on hold at FF on the scan inputs into the partitions and on 4 slew pins), and flat timing fails on hold (setup passes). The
-open items are listed below and in `signoff/pending`. The hand-off folder
-(`make handoff`: merged GDS, partition LEF and Liberty, BIST macro map,
-scan chain description, level netlists and SPEF, standalone SDC per level
-and mode, flat timing from exactly those files) was built on a fresh clone
-of 8c33816 from the same build folder (756 s; every hand-off check passes,
-flat timing fails on hold; `runs/handoff.rst`). Release 1.0 (tag `v1.0`,
-commit 7173d97) had no level signed off.
+results"), recorded by the commit that carries the tag `v1.2`.
+**Every level is signed off**: the tile, the propagation partition and the
+top each reach SIGNOFF PASS in that run, and the project's own checks
+pass (scan chains and shift, reset simulation, flat timing from the
+hand-off's files, SLVT share, utilization and outlines). The pending list
+(`signoff/pending`) is empty.
 
 Verdicts of the release run:
 
-- tile, S26 on run P15H: SIGNOFF PASS, 27 checks (setup +5.7 ps, hold
+- tile, S30 on run P15H: SIGNOFF PASS, 27 checks (setup +5.7 ps, hold
   +3.2 ps, static drop 0.524% on VDD and 0.543% on VSS, no slew pin,
   routing, DRC, LVS and mutants among them).
-- propagation partition, S27 on run P13H: SIGNOFF PASS, 27 checks (setup
+- propagation partition, S31 on run P13H: SIGNOFF PASS, 27 checks (setup
   +7.9 ps with every frontier output passing, hold +10.6 ps).
-- top, S28 on run T10: SIGNOFF FAIL, 25 checks pass (setup in
-  every mode, clocks, DRC, LVS, routing and IR among them); open: hold
-  -30.7 ps at FF on 170 of 11,746 endpoints (scan inputs into the
-  partitions' scan pins), 4 slew pins (0.3514 ns, the loads of the
-  `bist_mode` input port); failed: levels, because the top's run started
-  beside the partitions' runs and found their folders emptied (the make
-  target now starts it after them). The top's sign-off run again alone on
-  the same databases after both partitions had passed (S29, recorded)
-  ended SIGNOFF OPEN, 26 checks pass, levels among them; open: slack and
-  electrical, as S28.
+- top, S32 on run T10M: SIGNOFF PASS, 28 checks (setup +29.0 ps and hold
+  +6.5 ps in every mode and corner, no slew pin, clocks, levels, routing,
+  DRC, LVS, static drop 1.088% on VDD and 1.079% on VSS).
 - own checks: scan chains and shift on every level, reset simulation,
-  the hand-off's SDC check, SLVT share and utilization pass; flat timing
-  fails on hold: -25.4 ps at FF, -20.9 ps at SS, all on scan inputs into
-  the tiles and a partition reset (setup passes, +15.3 ps at SS).
+  the hand-off's SDC check, SLVT share (13.8% for the engine) and
+  utilization pass; flat timing from the hand-off's netlists, SPEF and
+  standalone SDCs passes (setup +15.3 ps at SS, hold +10.1 ps at SS and
+  +2.5 ps at FF, the least on a tile reset; `runs/flat_timing_t10m.txt`).
+- `make signoff`: 5,360 s, status 0 (`runs/makesignoff_t10m.txt`).
+
+The top's run T10M is T10 (release 1.1) with the top's own ECO steps
+after the flow's ECO: a delay cell beside each partition input pin whose
+hold slack was under 20 ps (547 pins), and a buffer halfway along the
+three nets with a pin over the slew limit (`runs/layout.rst`, section 41).
+The partitions are the databases of release 1.1. `make gatesim-bist` passed
+on the final netlists of P15H, P13H and T10M (551 s;
+`runs/gatesim_bist_t10m.txt`). Release 1.1 (tag `v1.1`, commit 8c33816) had
+both partitions signed off and the top open on hold and slew; release 1.0
+(tag `v1.0`, commit 7173d97) had no level signed off.
 
 ## Targets and results
 
-Figures come from one `make signoff` on a clean clone of commit 934dfb2
-with the machine's build folder (started 2026-12-26 10:27 UTC, 5,101 s,
-status 1), whose `signoff run --record` runs are S26 (tile, run
-P15H), S27 (propagation, run P13H) and S28 (top, run T10), and from the
-runs named in the table. Verdict lines: `runs/makesignoff_t10.txt`; full
-reports: `runs/signoff/`. Earlier sign-offs are kept there under their
-names.
+Figures come from one `make signoff` on a clean clone of commit c7bba34
+with the machine's build folder (started 2026-12-26 16:29 UTC, 5,360 s, status 0),
+whose `signoff run --record` runs are S30 (tile, run P15H), S31
+(propagation, run P13H) and S32 (top, run T10M), and from the runs named
+in the table. Verdict lines: `runs/makesignoff_t10m.txt`; full reports:
+`runs/signoff/`. Earlier sign-offs are kept there under their names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation +7.9 ps (every frontier output passes); top +29.2 ps in every mode | S26, S27, S28 |
-| Hold | no violation | tile +3.2 ps; propagation +10.6 ps; top -30.7 ps at FF on 170 of 11,746 endpoints, -21.3 ps at TT on 9, -18.5 ps at SS on 5 (scan inputs into the partitions, worst scan_in[29] into the east far tile) | S26, S27, S28 |
-| Flat timing | setup and hold met across levels | FAIL on hold: -25.4 ps at FF (scan_in[24] into the east far tile), -20.9 ps at SS (scan_in[12] into the west near tile); setup passes (+15.3 ps at SS) | `runs/flat_timing_t10.txt` (`make signoff`) |
-| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S26 |
-| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S26 |
-| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release (P15H, P13H, T10) | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t10.txt`, 602 s) |
-| Coverage | 90% of lines and branches | passes at every level | S26, S27, S28 |
-| Mutants | 26 of 30 and 14 of 20 | passes at every level | S26, S27, S28 |
+| Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation +7.9 ps (every frontier output passes); top +29.0 ps in every mode | S30, S31, S32 |
+| Hold | no violation | tile +3.2 ps; propagation +10.6 ps; top +6.5 ps (S29 on T10: -30.7 ps at FF at the partitions' input pins) | S30, S31, S32 |
+| Flat timing | setup and hold met across levels | PASS: setup +15.3 ps at SS; hold +10.1 ps at SS, +2.5 ps at FF (a tile reset) | `runs/flat_timing_t10m.txt` (`make signoff`) |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S30 |
+| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S30 |
+| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release (P15H, P13H, T10M) | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t10m.txt`, 551 s) |
+| Coverage | 90% of lines and branches | passes at every level | S30, S31, S32 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S30, S31, S32 |
 | Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist | `make signoff` |
-| Static IR drop | 1% in a partition, 2% at the top | tile VDD 0.524%, VSS 0.543%; propagation VDD 0.249%, VSS 0.290%; top VDD 0.560%, VSS 0.755% | S26, S27, S28 |
-| DRC and LVS | no error beyond a stock block's | pass at every level (DRC, LVS and routing) | S26, S27, S28 |
-| Clock slew | 60 ps at TT | pass at every level | S26, S27, S28 |
-| Slew | 0.32 ns at SS | tile and propagation pass; top 4 pins (0.3514 ns, the loads of the `bist_mode` input port) | S26, S27, S28 |
-| SLVT share | at most 32% of cells | tile 14.2%, propagation 12.5%, top 13.9%, engine 13.8% | `make signoff` |
+| Static IR drop | 1% in a partition, 2% at the top | tile VDD 0.524%, VSS 0.543%; propagation VDD 0.249%, VSS 0.290%; top VDD 1.088%, VSS 1.079% | S30, S31, S32 |
+| DRC and LVS | no error beyond a stock block's | pass at every level (DRC, LVS and routing) | S30, S31, S32 |
+| Clock slew | 60 ps at TT | pass at every level | S30, S31, S32 |
+| Slew | 0.32 ns at SS | passes at every level | S30, S31, S32 |
+| SLVT share | at most 32% of cells | tile 14.2%, propagation 12.5%, top 13.5%, engine 13.8% | `make signoff` |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 0.536 utilization, propagation 0.470, top 0.691; channels 10.34 to 10.37 um | `make signoff` |
 | Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
 
@@ -121,33 +120,32 @@ keyed apart, so that a change in them redoes only their target.
 
 ## What is closed and open
 
-Closed in the pass of this release (`runs/layout.rst`, sections 36 to 39):
-- The tile: its static drop (1.032% in S23) at two core-clock buffers at
-  the dead end of a rail, which the ECO moves beside the M5 strap that
-  feeds it (0.524% in S26), and its last slew pin, a 135 um input port
-  wire, which the ECO now buffers at the pin once the repairs are done.
-  SIGNOFF PASS (S26).
-- The propagation partition: the frontier outputs (a BUFx12f at far
-  outputs) and a setup margin of 10 ps in its ECO. SIGNOFF PASS (S27).
-- The top's 45 slew pins of T9 (wires bounded to 120 um after the tree:
-  4 left, at the loads of one input port) and its clock slew miss (leaves
-  split at 25 um and clock wires bounded to 80 um: clocks pass).
-
-Open (each with its figure in `signoff/pending`):
-- Top: hold at FF on the scan inputs into the partitions. The partitions'
-  registers lag the top's port registers more at FF than at SS, and the
-  ECO that mends hold (judge: +2.9 ps, no slew pin, no marker) spends the
-  setup slack of the same scan paths in func mode (-37.1 ps) and is
-  rejected; with the hold repair told to keep setup slack, it stops short
-  of zero (trial T10x). The way on is a budget split at the partitions'
-  scan inputs (each partition pads its own scan inputs for hold against a
-  minimum input delay of 0, and the top pads them again) and partition
-  views that hold for the slews that the top delivers (their check arcs
-  are scalars written at ideal slews; 15 to 20 ps of a 26 ps gap against
-  flat timing on one path, section 37).
-- The top's 4 slew pins at the loads of the `bist_mode` input port, which
-  the rejected ECO would have buffered.
-- Flat timing, from the hand-off's files.
+Closed in the pass of this release (`runs/layout.rst`, section 41):
+- The top's hold at the partitions' input pins (-30.7 ps at FF on 170
+  endpoints in S29). STA sessions on S29's layout put the partitions'
+  registers about 100 ps after the top registers' mean at both corners
+  once routed (83 to 118 ps), with 81 ps or more of setup slack at SS on
+  every failing pin. The top's own ECO steps give each partition input
+  pin under 20 ps of hold a delay cell beside the pin, chosen from the
+  Liberty tables at the pin's load within a setup guard, timed again and
+  taken up in size where still short; only the changed nets are routed
+  again, and a judge of its own keeps the result only if no figure is
+  worse (T10M: hold +6.5 ps at FF in the flow's extraction).
+- The top's 4 slew pins (the `bist_mode` port net and two wires between
+  repeaters): a buffer halfway along each net.
+- Flat timing from the hand-off's files: hold -25.4 ps at FF and -20.9 ps
+  at SS in release 1.1, now +2.5 ps and +10.1 ps, from the same delay
+  cells.
+Open: nothing in `signoff/pending`. Weaknesses that stay: the thinnest
+margins are flat hold on a tile reset (+2.5 ps at FF) and the top's hold
+(+6.5 ps); the pin ECO's cell tables come from the Liberty at 20 ps of
+input slew and missed by up to 14 ps before each pin was timed again
+(`runs/layout.rst`, section 41); the cause of the partitions' clock lag
+(about 100 ps after the top registers' mean once routed, 3 to 40 ps in
+the tree step's estimates) is met by delay at the pins, not mended in the
+tree; the propagation ECO of P13H ran on 7 threads against the level's
+setting of 8, so its bit-for-bit repeat from committed files is not
+shown.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
