@@ -133,3 +133,35 @@ figures of the release run's own flat timing (``runs/flat_timing_t10.txt``).
    handoff-flat-timing FAIL on hold: -25.4 ps at FF, -20.9 ps at SS (func, bist),
                        -15.7 ps at FF in shift; setup passes (+15.3 ps at SS)
    ==================  ==============================================================
+
+===================================
+Hand-off of release 1.2 (run T10M)
+===================================
+
+``make handoff`` ran on the fresh clone of commit c7bba34 that the release
+run had used, with the machine's build folder, after that run, on the
+final databases of the tile P15H, the propagation partition P13H and the
+top T10M and on the sign-off outputs of S30, S31 and S32. It ended after
+658 s with exit 0: every hand-off check passed, and flat timing from
+exactly the delivered files passed with the figures of the release run's
+own flat timing (``runs/flat_timing_t10m.txt``).
+
+.. table:: Hand-off checks of release 1.2
+
+   ==================  ==============================================================
+   Target              Verdict line
+   ==================  ==============================================================
+   handoff-gds         5 partition instances merged, 41 SRAMs (empty abstract cell)
+   handoff-abstracts   tile 2,505 pins, insertion 407.7/308.0/249.6 ps (SS/TT/FF);
+                       propagation 3,154 pins, insertion 318.1/239.5/194.0 ps
+   handoff-bist-map    41 macros agree with the interface specification (sessions
+                       of 11, 11, 10 and 9 macros)
+   handoff-scan        tile 8 chains of 830 to 834; propagation 8 chains of 856 to
+                       858; top 44 chains of 302 to 858
+   handoff-netlist     every level's sign-off netlist equals its final netlist (the
+                       target's comparison, which stops the make on a difference)
+   handoff-sdc         9 files (3 levels x func, shift, bist) with their clocks and
+                       plain commands
+   handoff-flat-timing PASS: setup +15.3 ps at SS; hold +10.1 ps at SS and +2.5 ps
+                       at FF (func, bist; shift +24.8 and +2.5 ps)
+   ==================  ==============================================================

@@ -54,7 +54,12 @@ The top's run T10M is T10 (release 1.1) with the top's own ECO steps
 after the flow's ECO: a delay cell beside each partition input pin whose
 hold slack was under 20 ps (547 pins), and a buffer halfway along the
 three nets with a pin over the slew limit (`runs/layout.rst`, section 41).
-The partitions are the databases of release 1.1. `make gatesim-bist` passed
+The partitions are the databases of release 1.1. The hand-off folder
+(`make handoff`: merged GDS, partition LEF and Liberty, BIST macro map,
+scan chain description, level netlists and SPEF, standalone SDC per level
+and mode, flat timing from exactly those files) was built on the release
+run's clone after it (658 s, exit 0; every hand-off check passes;
+`runs/handoff.rst`). `make gatesim-bist` passed
 on the final netlists of P15H, P13H and T10M (551 s;
 `runs/gatesim_bist_t10m.txt`). Release 1.1 (tag `v1.1`, commit 8c33816) had
 both partitions signed off and the top open on hold and slew; release 1.0
