@@ -141,11 +141,14 @@ Closed in the pass of this release (`runs/layout.rst`, section 41):
 - Flat timing from the hand-off's files: hold -25.4 ps at FF and -20.9 ps
   at SS in release 1.1, now +2.5 ps and +10.1 ps, from the same delay
   cells.
+
 Open: nothing in `signoff/pending`. Weaknesses that stay: the thinnest
 margins are flat hold on a tile reset (+2.5 ps at FF) and the top's hold
 (+6.5 ps); the pin ECO's cell tables come from the Liberty at 20 ps of
-input slew and missed by up to 14 ps before each pin was timed again
-(`runs/layout.rst`, section 41); the cause of the partitions' clock lag
+input slew, and a BUFx4 that they rated at 26.6 ps gained 7.6 ps at a
+broadcast pin before each pin was timed again (`runs/layout.rst`,
+section 41; a comment in `flow/dbc_top/eco_2_pins.tcl` calls this a miss
+of up to 14 ps, where the difference there is 19 ps); the cause of the partitions' clock lag
 (about 100 ps after the top registers' mean once routed, 3 to 40 ps in
 the tree step's estimates) is met by delay at the pins, not mended in the
 tree; the propagation ECO of P13H ran on 7 threads against the level's
