@@ -9,6 +9,5 @@ set fabric_period   10000
 # Test controls
 set_case_analysis 1 [get_ports test_mode]   ;# synchronizer clears held inactive
 set_case_analysis 1 [get_ports scan_en]     ;# scan muxes on the chain path
-set_case_analysis 0 [get_ports bist_mode]   ;# collars on the functional path
 
 source [file join [file dirname [info script]] dbc_top.common.tcl]

@@ -256,8 +256,10 @@ reset, so neither reset port acts in the shift mode.
 4 Modes
 =======
 
-Three modes are signed off. The static test ports are held as listed below
-and are changed only while the engine is idle.
+Three modes are signed off. The test ports are held as listed below and are
+changed only while the engine is idle. ``test_mode`` and ``scan_en`` are held
+by case analysis in each mode's constraints; ``bist_mode`` is timed as a
+``core_clk`` input with its 500 ps budget in every mode.
 
 .. table:: Modes
 
@@ -467,8 +469,10 @@ A run proceeds as follows:
 
 1. Both clocks run at their functional periods, ``test_mode`` and
    ``scan_en`` are 0 and both resets have been released.
-2. With the engine idle, ``bist_mode`` is set to 1.
-3. ``bist_start`` rises, synchronous to ``core_clk`` (500 ps budget). A level
+2. With the engine idle, ``bist_mode`` is set to 1, synchronous to
+   ``core_clk`` (500 ps budget).
+3. At least 1 core cycle later, ``bist_start`` rises, synchronous to
+   ``core_clk`` (500 ps budget). A level
    held high through a core reset is not taken as a rising edge.
 4. ``bist_done`` falls, and rises within 16,000 core cycles with
    ``bist_fail`` valid. A session not ended 3,500 cycles after its start

@@ -85,7 +85,13 @@ Core reset alone (``core_rst_n`` low, ``fabric_rst_n`` high):
 - A BIST run in progress is abandoned, and ``bist_done`` and ``bist_fail``
   are 0.
 - The register file keeps its contents. An apply that is pending stays
-  pending and completes once the core is released.
+  pending and completes once the core is released, and an apply queued
+  behind it (section 3.1) follows it.
+- A frame whose last label was accepted, or a BIST run whose ``bist_done``
+  rose, before the core logic is cleared has ended and is not abandoned. Its
+  ``FRAME_DONE``, ``OVERFLOW`` and counters, or its ``BIST_DONE``,
+  ``BIST_STATUS`` and fail bits, reach the registers within 12 fabric cycles
+  of that event, as in section 3, however long the core reset lasts.
 - ``STATUS.BUSY`` reads 0 once the core is in reset.
 
 Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
@@ -98,11 +104,15 @@ Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
 - A result whose transfer to the registers is in progress when the fabric
   reset is asserted is either delivered after release or cleared with the
   other registers.
-- An apply that is pending when the fabric reset is asserted either
+- An apply that is pending or queued when the fabric reset is asserted either
   completes or is abandoned. The core then holds the set it held before or
   the set being applied, each whole, and never a cleared or mixed set. The
   outcome is settled before the release, and ``STATUS.APPLY_PENDING`` reads 0
   after it.
+
+Both resets together (both ports low at once for at least 8 ``fabric_clk``
+rising edges, as at power-on): a result not yet in the registers is cleared
+with them, so the engine starts with no pending event.
 
 2 Ports
 =======
@@ -139,7 +149,7 @@ the port list.
    ``hrdata``             out  32     fabric    read data
    ``hresp``              out  1      fabric    response, always OKAY (0)
    ``irq``                out  1      fabric    interrupt, active high, level
-   ``bist_mode``          in   1      static    memory BIST mode
+   ``bist_mode``          in   1      core      memory BIST mode
    ``bist_start``         in   1      core      BIST start on a rising edge
    ``bist_done``          out  1      core      BIST run finished
    ``bist_fail``          out  1      core      some macro failed
@@ -162,7 +172,8 @@ modes unless stated.
    ``m_axis_*``                                      core     500 ps
    ``hsel`` to ``hresp`` (AHB-Lite)                  fabric   1,375 ps
    ``irq``                                           fabric   500 ps
-   ``bist_start``, ``bist_done``, ``bist_fail``      core     500 ps
+   ``bist_mode``, ``bist_start``, ``bist_done``,     core     500 ps
+   ``bist_fail``
    every other port                                  its own  50% of the period
    every port, ``shift`` mode                        shift    40% of 10 ns
    ================================================  =======  =================
@@ -225,19 +236,26 @@ The slave decodes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
 ``hsize`` are ignored, and every transfer reads or writes the whole word.
 Reads of unmapped addresses return 0, writes to them and to read-only fields
 are ignored, and ``hresp`` is always OKAY. Every transfer completes with no
-wait state, except a write to ``CONTROL`` while an apply is pending. Such a
-write takes one wait state, because the decision is registered, and a write
-that sets ``APPLY`` is then held with ``hreadyout`` low until the pending
-apply has completed.
+wait state, except a write to ``CONTROL`` while an apply is pending or queued.
+Such a write takes one wait state, because the decision is registered, and a
+write that sets ``APPLY`` is then held with ``hreadyout`` low until the
+pending apply has completed, for at most 16 wait states in all. With the core
+running, the held write completes within 8 wait states. If the apply has not
+completed after 16, as while the core is held in reset, the write completes
+and its apply is queued (section 3.1). No transfer takes more than 16 wait
+states.
 
 2.4 BIST
 --------
 
-``bist_mode`` is static. While it is 1 the engine takes no frame
-(``s_axis_tready`` is 0), and a rising edge on ``bist_start`` starts a March
+``bist_mode`` is a ``core_clk`` input with the 500 ps budget of section 2.
+It must reach its new value at least 1 core cycle before ``bist_start`` rises
+and before a beat is offered on ``s_axis``, and it may change only while the
+engine is idle. ``s_axis_tready`` is 0 from the first core edge that samples
+``bist_mode`` at 1, and rises again at the first that samples it at 0. While
+it is 1 the engine takes no frame, and a rising edge on ``bist_start`` starts a March
 C- run over all 41 macros. ``bist_start`` is ignored while ``bist_mode`` is 0,
-and it must not rise again before ``bist_done`` has risen. ``bist_mode`` may
-change only while the engine is idle. ``bist_done`` falls at the start of a
+and it must not rise again before ``bist_done`` has risen. ``bist_done`` falls at the start of a
 run and rises when it has ended, within 16,000 core cycles of the rising edge
 on ``bist_start``. It then stays 1 until the next run or a core reset.
 ``bist_fail`` is valid while ``bist_done`` is 1, and is 1 when any macro
@@ -341,10 +359,15 @@ writes 1 to ``CONTROL.APPLY``. The apply copies all three into holding
 registers in the fabric domain, which do not change until the apply has
 completed, and then into the core domain in one handshake.
 ``STATUS.APPLY_PENDING`` is 1 from the end of the write until the handshake
-has completed. Writes to the three registers while an apply is pending change
-the registers but not the set being applied. A second write of 1 to
-``CONTROL.APPLY`` while one is pending is held with wait states until the
-first has completed.
+has completed, and while an apply is queued. Writes to the three registers
+while an apply is pending change the registers but not the set being applied.
+A second write of 1 to ``CONTROL.APPLY`` while one is pending is held with
+wait states until the first has completed, and then starts its own apply. If
+the first has not completed within 16 wait states (section 2.3), as while the
+core is held in reset, the second write completes and its apply is queued: it
+starts as soon as the first has completed, with the three registers as they
+are then, and a further write of 1 before it starts joins it. After a core
+reset the core therefore ends with the set of the last apply written.
 
 The core copies its configuration into the frame's own registers when it
 accepts the frame's first beat. A frame uses one complete set.

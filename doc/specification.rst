@@ -697,7 +697,8 @@ A write of 1 to ``CONTROL.APPLY`` loads ``EPSILON``, ``WEIGHTS`` and
 the edge that completes the write. The holding registers have no reset and do
 not change until the acknowledge has returned, so writes that follow the apply
 cannot reach the set in flight. A second write of 1 to ``CONTROL.APPLY`` while
-one is pending is held with wait states. The core copies the holding registers
+one is pending is held with at most 16 wait states, and is queued if the first
+is still pending then, so a core held in reset never holds the bus. The core copies the holding registers
 into its shadow in the cycle after its synchronized request rises, and raises
 the acknowledge.
 
@@ -709,7 +710,11 @@ most, and the interface specification allows 6.
 
 Status travels the other way. A frame-done, overflow or BIST-done event sets a
 core-side flag, and the flags and the counters are loaded into core-side
-holding registers at the next request, so no event is lost. A transfer reaches
+holding registers at the next request, so no event is lost. The flags and the
+request are cleared only when both domains are in reset together, as at
+power-on (the fabric's synchronized reset reaches the core domain through a
+two-flop synchronizer), so a result reported just before a core reset is
+still sent. A transfer reaches
 the registers about 4 fabric cycles after the request, within the 12 fabric
 cycles that the interface specification allows.
 
@@ -866,8 +871,10 @@ little skew. The SRAMs may be clocked ahead of the registers that drive them,
 because their 50 ps hold would otherwise need several hold buffers on each
 input. The fabric clock has a small tree around the register file.
 
-Three timing modes are signed off. Each has a constraint file and holds the
-static test ports by case analysis, as listed below.
+Three timing modes are signed off. Each has a constraint file and holds
+``test_mode`` and ``scan_en`` by case analysis, as listed below. ``bist_mode``
+is the level each mode runs at, and is timed as a core-clock input with its
+500 ps budget in every mode, since it reaches registers on the core clock.
 
 .. table:: Timing modes
 
@@ -950,7 +957,8 @@ in the interface specification, section 1.
 A core reset of 8 edges is shorter than the return of a handshake from the
 fabric domain, which takes up to 3 fabric cycles each way. The handshakes do
 not depend on it (section 6.5). An apply that is pending is copied again once
-the core is released, and a status transfer that was cut off is sent again. The
+the core is released, and a core reset alone does not touch the status
+transfer, which goes on through it. The
 fabric reset of 8 edges (20 ns) covers the return of the apply handshake from
 the core: the request is cleared at fabric edge 3 (7.5 ns), the core sees it
 and drops the acknowledge within 4 core edges (11.5 ns), and the fabric's

@@ -99,10 +99,18 @@ scheme = "qualified"
 from   = ["u_regs.u_status.held_*"]
 reason = "held status and counters, stable while the request is high and loaded in the fabric on the synchronized request"
 
-# Static test controls
+# Power-on clear of the status transfer: the synchronized fabric reset
+# reaches the core domain, where it clears the status flags and request
+# together with the core reset only (interface specification, section 1.2).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_reset_sync.sync_second"]
+reason = "the synchronized fabric reset enters the core domain through a two-stage synchronizer, whose output clears the status transfer only together with the core reset"
+
+# Static test controls (bist_mode is a core-clock input with its own budget)
 [[crossing]]
 scheme = "static"
-from   = ["bist_mode", "test_mode", "scan_en"]
+from   = ["test_mode", "scan_en"]
 reason = "held for a whole mode by the tester, and changed only while the engine is idle"
 
 # ----------------------------------------------------------------------------

@@ -12,9 +12,10 @@ module dbc_core_reset_tree (
 );
 
   // Tree stage
-  // One flop for each partition and one for the top, all at the same depth,
-  // so that every level leaves reset on the same edge. The keep attribute
-  // stops synthesis from merging the flops, which are placed apart.
+  // One flop for each partition and one for the top, all at the same depth.
+  // Each partition registers its reset once more, so its flops leave reset
+  // one core edge after the top's. The keep attribute stops synthesis from
+  // merging the flops, which are placed apart.
   for (genvar tile = 0; tile < 4; tile++) begin : g_tile
     (* keep *) always_ff @(posedge core_clk) begin
       tile_rst_n[tile] <= sync_rst_n;

@@ -71,8 +71,12 @@ module dbc_regs (
   logic       data_wait;
   logic       data_ready;
   logic       write_enable;
+  logic [3:0] wait_count;
+  logic       apply_write;
   logic       apply_start;
   logic       apply_pending;
+  logic       apply_queued;
+  logic       apply_busy;
 
   // The asynchronous port enable only gates outputs. Every register below is
   // reset from the synchronous fabric reset.
@@ -81,7 +85,7 @@ module dbc_regs (
   assign access       = hsel & hready & htrans[1];
   assign data_ready   = ~data_wait;
   assign write_enable = data_write & data_ready;
-  assign apply_start  = write_enable & (data_word == WORD_CONTROL) & hwdata[0];
+  assign apply_write  = write_enable & (data_word == WORD_CONTROL) & hwdata[0];
 
   // Address phase
   always_ff @(posedge fabric_clk) begin
@@ -98,17 +102,25 @@ module dbc_regs (
 
   // Wait states for CONTROL
   // The hold decision is registered, because the write data arrives too late
-  // for a path to hreadyout in the same cycle. A CONTROL write during a
-  // pending apply therefore always gets one wait state, in which its data is
+  // for a path to hreadyout in the same cycle. A CONTROL write during an
+  // apply therefore always gets one wait state, in which its data is
   // sampled, and stays held only if it sets APPLY. An apply that starts at
   // the same edge counts as pending for a CONTROL write right behind it.
+  // The hold ends after WAIT_LIMIT wait states in any case, so that a core
+  // held in reset, which cannot acknowledge, never locks the bus; the write
+  // then completes and its apply is queued.
+  localparam int WAIT_LIMIT = 16;
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      data_wait <= 1'b0;
+      data_wait  <= 1'b0;
+      wait_count <= 4'd0;
     end else if (data_ready) begin
-      data_wait <= access & hwrite & (haddr[11:2] == WORD_CONTROL) & (apply_pending | apply_start);
+      data_wait  <= access & hwrite & (haddr[11:2] == WORD_CONTROL) & (apply_busy | apply_start);
+      wait_count <= 4'd0;
     end else begin
-      data_wait <= hwdata[0] & apply_pending;
+      data_wait  <= hwdata[0] & apply_busy & (wait_count != 4'(WAIT_LIMIT - 1));
+      wait_count <= wait_count + 4'd1;
     end
   end
 
@@ -157,6 +169,19 @@ module dbc_regs (
   logic [31:0] held_weights;
   logic [10:0] held_min_neighbors;
 
+  // An apply written while another is pending is queued, and starts once the
+  // pending one has completed, with the registers as they are then. Later
+  // applies written meanwhile join the queued one.
+  assign apply_start = (apply_write | apply_queued) & ~apply_pending;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      apply_queued <= 1'b0;
+    end else begin
+      apply_queued <= (apply_write | apply_queued) & apply_pending;
+    end
+  end
+
   // Holding registers
   // No reset, so that a fabric reset during a pending apply cannot change the
   // set that the core may be copying.
@@ -187,6 +212,7 @@ module dbc_regs (
   // A request cut by a fabric reset is acknowledged and released again well
   // within the minimum reset length, so APPLY_PENDING reads 0 after release.
   assign apply_pending = apply_request | apply_ack_sync;
+  assign apply_busy    = apply_pending | apply_queued;
 
   dbc_regs_apply u_apply (
     .core_clk           (core_clk),
@@ -220,9 +246,23 @@ module dbc_regs (
   logic        held_bist_fail;
   logic [40:0] held_bist_result;
 
+  // The core keeps a reported result through a core reset alone, and clears
+  // it only when the fabric is in reset as well, as at power-on. The fabric
+  // reset reaches the core domain through a synchronizer.
+  logic fabric_rst_core_n;
+  logic status_clear_n;
+
+  dbc_sync u_fabric_reset_core_sync (
+    .clk      (core_clk),
+    .async_in (fabric_rst_n),
+    .sync_out (fabric_rst_core_n)
+  );
+
+  assign status_clear_n = core_rst_n | fabric_rst_core_n;
+
   dbc_regs_status u_status (
     .core_clk              (core_clk),
-    .core_rst_n            (core_rst_n),
+    .clear_n               (status_clear_n),
     .stat_frame_done       (stat_frame_done),
     .stat_overflow         (stat_overflow),
     .stat_detections       (stat_detections),
@@ -348,7 +388,7 @@ module dbc_regs (
   always_comb begin
     case (data_word)
       WORD_ID:               read_value = {16'hDBC0, 8'h01, lanes};
-      WORD_STATUS:           read_value = {30'd0, busy_sync, apply_pending};
+      WORD_STATUS:           read_value = {30'd0, busy_sync, apply_busy};
       WORD_IRQ_STATUS:       read_value = {29'd0, irq_status};
       WORD_IRQ_ENABLE:       read_value = {29'd0, irq_enable};
       WORD_EPSILON:          read_value = {6'd0, epsilon};

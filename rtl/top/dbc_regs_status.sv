@@ -4,7 +4,7 @@
 
 module dbc_regs_status (
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        clear_n,
   input  logic        stat_frame_done,
   input  logic        stat_overflow,
   input  logic [10:0] stat_detections,
@@ -71,15 +71,17 @@ module dbc_regs_status (
     .sync_out (ack_sync)
   );
 
-  // A request cut short by a core reset can still be acknowledged after the
-  // cut. The minimum reset length covers that late acknowledge, so no launch
-  // after release can mistake it for its own.
+  // A result that the core has reported is sent to the fabric whatever
+  // resets follow, since the frame or BIST run behind it has ended. The flags
+  // and the request are therefore cleared only when both domains are in reset
+  // together, as at power-on, and a core reset alone neither cuts a request
+  // nor drops a flag.
   assign launch = (frame_flag | overflow_flag | bist_flag) & ~request & ~ack_sync;
 
   // An event in the launch cycle keeps its flag and goes with the next
   // transfer, so no event is lost while one is in flight.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!clear_n) begin
       frame_flag    <= 1'b0;
       overflow_flag <= 1'b0;
       bist_flag     <= 1'b0;
@@ -95,7 +97,7 @@ module dbc_regs_status (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!clear_n) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
@@ -104,8 +106,8 @@ module dbc_regs_status (
     end
   end
 
-  // The holding registers have no reset. A core reset can cut the request
-  // while the fabric samples it, and the data must stay whole until then.
+  // The holding registers have no reset: they are read only together with a
+  // request, and stay whole while it is high.
   always_ff @(posedge core_clk) begin
     if (launch) begin
       held_frame_done       <= frame_flag;
