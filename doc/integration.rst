@@ -230,8 +230,9 @@ yet traced.
 Each clock has an active-low reset port, asserted asynchronously and
 released through a synchronizer in the top (two asynchronous stages, then two
 synchronous ones). The core reset then passes a registered tree with one flop
-for each partition and one for the top's logic, so every level leaves reset
-on the same edge. The partitions' ``core_rst_n`` inputs are synchronous and
+for each partition and one for the top's logic. Each partition registers
+its reset once more, so its flops leave reset one core edge after the top's.
+The partitions' ``core_rst_n`` inputs are synchronous and
 driven by that tree. The reset ports are listed below, with lengths in rising
 edges of the domain's own clock.
 
@@ -482,7 +483,8 @@ A run proceeds as follows:
    (0x048) and ``IRQ_STATUS.BIST_DONE`` are loaded, and they are read over
    AHB-Lite (interface specification, section 3).
 6. ``bist_mode`` returns to 0. ``bist_start`` may rise again only after
-   ``bist_done`` has risen.
+   ``bist_done`` has risen or a core reset has been released, since
+   ``bist_done`` stays 0 after a run that a core reset abandoned.
 
 The testbench's BIST run ended after 10,283 core cycles with no fail (figure
 of sign-offs S23, S24 and S25), and the same run passed on the final

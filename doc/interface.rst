@@ -81,11 +81,14 @@ Core reset alone (``core_rst_n`` low, ``fabric_rst_n`` high):
   lost. After release the engine is idle and takes a new frame.
 - The core's copy of the configuration returns to the reset values of
   ``EPSILON``, ``WEIGHTS`` and ``MIN_NEIGHBORS``. Software must apply its
-  configuration again after a core reset.
+  configuration again after a core reset. An apply whose acknowledge is
+  already on its way when ``core_rst_n`` falls may complete before the reset,
+  and the core then holds the reset values.
 - A BIST run in progress is abandoned, and ``bist_done`` and ``bist_fail``
   are 0.
 - The register file keeps its contents. An apply that is pending stays
-  pending and completes once the core is released, and an apply queued
+  pending and completes once the core is released: the core takes its set at
+  the 6th ``core_clk`` edge after ``core_rst_n`` rises. An apply queued
   behind it (section 3.1) follows it.
 - A frame whose last label was accepted, or a BIST run whose ``bist_done``
   rose, before the core logic is cleared has ended and is not abandoned. Its
@@ -99,8 +102,8 @@ Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
 - Every register returns to its reset value and ``irq`` falls.
 - The configuration already applied in the core is kept, and frames go on.
 - A frame or BIST result that the core reports while the fabric domain is in
-  reset is delivered to the registers after release, with its interrupt
-  status bit.
+  reset is delivered to the registers, with its interrupt status bit, at the
+  5th ``fabric_clk`` edge after ``fabric_rst_n`` rises.
 - A result whose transfer to the registers is in progress when the fabric
   reset is asserted is either delivered after release or cleared with the
   other registers.
@@ -200,8 +203,9 @@ Beat i of a frame is detection i. Each axis is a signed 16-bit field.
 
 ``s_axis_tready`` is 1 while the engine is idle or loading a frame, and a
 loading engine accepts one beat in every cycle. It falls after the beat with
-``s_axis_tlast`` and rises again when the last label of the frame has been
-accepted on ``m_axis``. The engine takes no new frame before that.
+``s_axis_tlast`` and rises again 2 core cycles after the last label of the
+frame has been accepted on ``m_axis``. The engine takes no new frame before
+that.
 
 A frame keeps at most 1,024 detections. When the 1,024th beat arrives without
 ``s_axis_tlast``, the engine keeps the first 1,024 detections, accepts and
@@ -251,19 +255,24 @@ states.
 ``bist_mode`` is a ``core_clk`` input with the 500 ps budget of section 2.
 It must reach its new value at least 1 core cycle before ``bist_start`` rises
 and before a beat is offered on ``s_axis``, and it may change only while the
-engine is idle. ``s_axis_tready`` is 0 from the first core edge that samples
-``bist_mode`` at 1, and rises again at the first that samples it at 0. While
-it is 1 the engine takes no frame, and a rising edge on ``bist_start`` starts a March
-C- run over all 41 macros. ``bist_start`` is ignored while ``bist_mode`` is 0,
-and it must not rise again before ``bist_done`` has risen. ``bist_done`` falls at the start of a
-run and rises when it has ended, within 16,000 core cycles of the rising edge
-on ``bist_start``. It then stays 1 until the next run or a core reset.
+engine is idle, that is with no frame and no BIST run in progress.
+``s_axis_tready`` is 0 from the first core edge that samples ``bist_mode`` at
+1, and rises again at the first that samples it at 0. While ``bist_mode`` is
+1 the engine takes no frame, and a rising edge on ``bist_start`` starts a
+March C- run over all 41 macros. ``bist_start`` is ignored while
+``bist_mode`` is 0. It must not rise again before ``bist_done`` has risen or
+a core reset has been released (after a run that a core reset abandoned,
+``bist_done`` stays 0). ``bist_done`` falls within 4 core cycles of the
+rising edge of ``bist_start`` and rises when the run has ended, within 16,000
+core cycles of that edge. It then stays 1 until the next run or a core reset.
 ``bist_fail`` is valid while ``bist_done`` is 1, and is 1 when any macro
 failed. The per-macro results are read in ``BIST_RESULT0`` and
 ``BIST_RESULT1``. A session that has not ended 3,500 cycles after its start
 marks all its macros failed, so that a run always ends within 16,000 cycles.
-A ``bist_start`` held high through a core reset does not count as a rising
-edge after release.
+After a core reset, a rising edge counts only if ``bist_start`` is sampled
+low at the 6th ``core_clk`` edge after ``core_rst_n`` rises or later. A
+``bist_start`` that rose earlier, or a level that is high at that edge
+wherever it rose, is not taken.
 
 2.5 Scan
 --------
@@ -277,7 +286,8 @@ both are 1 and every chain shifts from its ``scan_in`` bit to its
 3 Registers
 ===========
 
-The registers are listed below by address. Fields not listed read as 0.
+The registers are listed below by address. Fields not listed read as 0,
+and ``CONTROL`` reads as 0.
 
 .. table:: Register map
 
@@ -336,15 +346,29 @@ The fields are given below.
 
 The frame counters and ``FRAME_DONE`` are written when a frame's last label
 has been accepted on ``m_axis``, and reach the registers within 12 fabric
-cycles. ``OVERFLOW`` is set no later than the ``FRAME_DONE`` of the same
-frame. ``BIST_DONE``, ``BIST_STATUS`` and the fail bits reach the registers
-within 12 fabric cycles of the rise of ``bist_done``.
+cycles. The four frame registers are written together, at one fabric edge.
+A read sequence that spans the next frame's result can mix two frames, so
+software clears ``FRAME_DONE``, reads the four registers, and reads them
+again if ``FRAME_DONE`` has been set meanwhile. ``OVERFLOW`` is set when the
+1,024th beat arrives without ``s_axis_tlast``, no later than the
+``FRAME_DONE`` of the same frame, so a frame that a core reset then abandons
+leaves ``OVERFLOW`` set without ``FRAME_DONE``. ``BIST_DONE``,
+``BIST_STATUS`` and the fail bits reach the registers within 12 fabric
+cycles of the rise of ``bist_done``. ``BIST_STATUS`` and the fail bits keep
+the last run's result until the next run's result arrives or a fabric reset,
+and read so during a later run.
+
+``STATUS.BUSY`` is 1 from the first accepted beat of a frame until its last
+label has been accepted, and shows at ``STATUS`` 2 fabric cycles late. It can
+read 0 about one fabric cycle before the frame's ``FRAME_DONE`` and counters
+have reached the registers, so software waits for ``FRAME_DONE`` before it
+reads them.
 
 ``MATRIX_CYCLES`` counts the core cycles from the cycle after the frame's
 last accepted input beat up to and including the cycle in which the last
 column of the last pass leaves the top. ``EXPANSION_CYCLES`` counts the
-core cycles from then until the first label of the frame is presented on
-``m_axis``.
+core cycles from then up to, but not including, the cycle in which the
+first label of the frame is presented on ``m_axis``.
 
 For a frame of N detections with ``LANES`` lanes in each tile, the matrix
 makes P = ceil(min(N, 256) / ``LANES``) passes of N cycles, and
@@ -359,7 +383,9 @@ writes 1 to ``CONTROL.APPLY``. The apply copies all three into holding
 registers in the fabric domain, which do not change until the apply has
 completed, and then into the core domain in one handshake.
 ``STATUS.APPLY_PENDING`` is 1 from the end of the write until the handshake
-has completed, and while an apply is queued. Writes to the three registers
+has completed, and while an apply is queued. With the core out of reset, it
+falls within 10 fabric cycles of the end of the write of a single apply.
+Writes to the three registers
 while an apply is pending change the registers but not the set being applied.
 A second write of 1 to ``CONTROL.APPLY`` while one is pending is held with
 wait states until the first has completed, and then starts its own apply. If

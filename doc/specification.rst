@@ -157,8 +157,10 @@ index i < N that is core and not yet visited. When no such point remains, the
 output phase starts. Otherwise cluster k starts with the seed marked visited
 and member, and with the seed as its only frontier point. The frontier is sent
 to the tiles as four 256-bit slices, and each tile reads the adjacency row of
-each frontier point in its range, one row per cycle, lowest index first. The
-rows return over the two row chains, and each arriving row is merged in one
+each frontier point in its range, one row per cycle, lowest index first. A
+frontier slice may reach a tile while rows of earlier slices are pending. Its
+rows then join them, and the lowest pending index is read first. The rows
+return over the two row chains, and each arriving row is merged in one
 cycle:
 
 - ``row`` is the OR of the valid row words that arrive in the cycle on both
@@ -402,11 +404,14 @@ The ports of ``dbc_tile`` are listed below. ``LANES`` is its only parameter.
    frontier_bits       in   256    frontier slice, bit r is local row r
    frontier_valid      in   1      frontier slice valid
    status_idle         out  1      no pending row, no read in stages 0 to 3,
-                                   lanes idle
-   status_matrix_done  out  1      matrix done and core word sent, cleared by
-                                   START
+                                   no chain-input word in the chain
+                                   registers, lanes idle
+   status_matrix_done  out  1      matrix done, rises one cycle before the
+                                   core word is at row_out, cleared by START
    bist_start          in   1      one-cycle pulse from the BIST controller
-   bist_done           out  1      BIST session ended
+   bist_done           out  1      level, falls after bist_start, 1 from the
+                                   end of a session until the next
+                                   bist_start
    bist_fail           out  9      bit s is slice s, bit 8 the row memory
    test_mode           in   1      scan test mode
    scan_en             in   1      scan shift enable
@@ -589,10 +594,11 @@ launch its core word while its chain-in register holds a row word, because no
 rows are read during the matrix phase.
 
 When the merge writes the frontier register directly, one expansion level takes
-11 cycles without contention: 8 from the address edge to the merge, one into
-the tile's frontier input register, one into its pending register and one to
-the next address edge. A tile with many frontier points adds one cycle for each
-further row.
+12 cycles through a far tile and 9 through a near tile without contention: 8
+or 5 from the address edge to the merge, and four stages back to the next
+address edge (the tile's frontier input register, its pending register, its
+read address register and the slice SRAMs' address edge). A tile with many
+frontier points adds one cycle for each further row.
 
 6.3 Outstanding rows and completion
 -----------------------------------
@@ -910,7 +916,14 @@ first functional value there.
    Tree (core)          1 for each       core_rst_n of each  3         5
                         level            level
 
-   Core flops           all others                           4         6
+   Partition input      1 in each        rst_n               4         6
+                        partition
+
+   Top core flops       all others in                        4         6
+                        the top
+
+   Partition flops      all others in                        5         7
+                        the partitions
 
    Port release (core)  1                ports_open          4         6
 
@@ -920,14 +933,15 @@ first functional value there.
 The two asynchronous stages clear at once when the reset port falls. Their
 output (``port_enable``) falls at any point in the cycle, so it only gates the
 handshake outputs (``s_axis_tready``, ``m_axis_tvalid``, ``hreadyout``,
-``irq``, ``bist_done``, ``bist_fail``), which fall before any clock edge. Every
-synchronous reset in the domain comes from the two synchronous stages behind
+``hrdata``, ``irq``, ``bist_done``, ``bist_fail``), which fall before any
+clock edge. Every synchronous reset in the domain comes from the two synchronous stages behind
 them, so that assertion also reaches each flop on a clock edge, and no flop
 with a synchronous reset sees the reset port directly. The core reset then
 passes a registered tree with one stage for each partition and one for the
-top's logic, so all levels enter and leave reset on the same edge. The core
-ports open one edge after the tree releases (``ports_open``), so no transfer is
-taken while a partition is still in reset. The fabric domain has no tree, and
+top's logic. Each partition registers its reset once more, so its flops enter
+and leave reset one edge after the top's. ``ports_open`` rises at edge 6 and
+``s_axis_tready`` at edge 7, so no transfer reaches a partition before it
+runs. The fabric domain has no tree, and
 ``hreadyout`` rises once its synchronous stages have released. Both stay within
 the edge counts of the interface specification, section 1.
 
@@ -943,10 +957,10 @@ in the interface specification, section 1.
    ============  ==================  ==========================================
    Reset         Minimum low         Covers
    ============  ==================  ==========================================
-   core_rst_n    8 core_clk edges    4 edges until every core flop is cleared,
+   core_rst_n    8 core_clk edges    5 edges until every core flop is cleared,
                                      2 edges to load the synchronizers without
                                      reset with the current fabric levels, and
-                                     2 edges of margin
+                                     1 edge of margin
 
    fabric_rst_n  8 fabric_clk edges  3 edges until the register file is
                                      cleared, and the return of the apply
