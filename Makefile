@@ -75,7 +75,7 @@ check-floorplan-gpl: gpl-dbc_tile
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench early check-floorplan-gpl
+ci: bench case-budget case-budget-bad early check-floorplan-gpl
 
 # ----------------------------------------------------------------------------
 # Full build and sign-off
@@ -106,7 +106,7 @@ signoff-dbc_top: | signoff-dbc_tile signoff-dbc_propagation
 signoff:
 	@start=$$(date +%s); status=0; rm -rf $(DBC_BUILD)/verdicts; \
 	$(MAKE) -j3 $(addprefix signoff-,$(LEVELS)) || status=1; \
-	$(MAKE) -k checks-sim handoff-flat-timing slvt-share utilization || status=1; \
+	$(MAKE) -k checks-sim handoff-flat-timing slvt-share utilization case-budget || status=1; \
 	for level in $(LEVELS); do \
 	  if [ -s $(DBC_BUILD)/verdicts/$$level.status ]; then \
 	    echo "$$level: $$(tail -1 $(DBC_BUILD)/verdicts/$$level.log)"; \

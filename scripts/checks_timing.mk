@@ -143,3 +143,25 @@ utilization-bad:
 	  $(DBC_BAD)/utilization/dbc_top.odb
 	$(call expect_failure,$(DBC_BAD)/utilization/utilization.log,^UTILIZATION FAIL: .*channel,\
 	  $(DBC_ODB_RUN) $(DBC_ROOT)/scripts/utilization.py $(DBC_BAD)/utilization/dbc_top.odb)
+
+# ============================================================================
+# Budgeted ports under case analysis
+# ============================================================================
+
+.PHONY: case-budget case-budget-bad
+
+# A port with an interface budget must stay timed in the modes of that
+# budget. The bad input is a copy of the top's constraints with bist_mode
+# held again in the functional mode.
+case-budget:
+	$(PYTHON_EXE) $(DBC_ROOT)/scripts/case_budget.py signoff/dbc_top.toml
+
+case-budget-bad:
+	rm -rf $(DBC_BAD)/case_budget && mkdir -p $(DBC_BAD)/case_budget
+	cp $(DBC_ROOT)/constraints/dbc_top.* $(DBC_BAD)/case_budget/
+	sed -i '/get_ports scan_en/a set_case_analysis 0 [get_ports bist_mode]' \
+	  $(DBC_BAD)/case_budget/dbc_top.func.sdc
+	grep -q 'get_ports bist_mode' $(DBC_BAD)/case_budget/dbc_top.func.sdc
+	$(call expect_failure,$(DBC_BAD)/case_budget/case_budget.log,^CASE BUDGET FAIL: 1 ,\
+	  $(PYTHON_EXE) $(DBC_ROOT)/scripts/case_budget.py signoff/dbc_top.toml \
+	  --sdc func=$(DBC_BAD)/case_budget/dbc_top.func.sdc)

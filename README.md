@@ -113,7 +113,7 @@ and Python 3 with NumPy.
 | `make final-LEVEL`, `make eco-LEVEL` | a level through routing, fill and GDS, then the scripted ECO on the routed database, and at the top its own ECO steps after it (`flow/dbc_top/eco_*.tcl`: delay cells beside the partitions' input pins, buffers on the last long wires, their own judge) |
 | `make abstract-LEVEL` | a partition's LEF and its Liberty views, each corner in a session of its own |
 | `make clock-report` | clock arrival at the top's partition pins plus their insertion delay |
-| `make checks-sim`, `make flat-timing`, `make slvt-share`, `make utilization` | the project's own checks (scan chains and shift, reset simulation, flat timing, targets), each with a `-bad` target |
+| `make checks-sim`, `make flat-timing`, `make slvt-share`, `make utilization`, `make case-budget` | the project's own checks (scan chains and shift, reset simulation, flat timing, targets, no port with an interface budget held by case analysis in the top's modes), each with a `-bad` target |
 | `make handoff` | the delivery folder: merged GDS and its hierarchy check, partition LEF and Liberty with their pin check, BIST macro map checked against the interface specification, scan chain description, level netlists and SPEF, a standalone SDC per level and mode written by the timer, and flat timing from exactly those files; `make handoff-bad` shows each check failing on a bad input |
 | `make gatesim-bist` | the testbench's BIST run on the final netlists of all levels bound together (Verilator, no cell delays) |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks (flat timing from the hand-off's netlists, SPEF and standalone SDCs), with its wall time |
