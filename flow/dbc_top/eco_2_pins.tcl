@@ -317,7 +317,7 @@ foreach inst [$block getInsts] {
 
 # Each pin timed again with its new cell, and the cell replaced by the next
 # larger option while the pin stays under the target. The tables above
-# missed by up to 14 ps at broadcast pins (run T10J: a BUFx4 for 26.6 ps
+# missed by up to 19 ps at broadcast pins (run T10J: a BUFx4 rated 26.6 ps
 # gained 7.6 ps at u_tile_east_near/bcast_data[57]): the inverter ahead
 # sped up once the partition pin left its net, and the views' hold checks
 # ask more of the sharper slew that the new cell gives the pin (204.8 ps
