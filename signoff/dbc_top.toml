@@ -103,9 +103,9 @@ reason = "held status and counters, stable while the request is high and loaded 
 # reaches the core domain, where it clears the status flags and request
 # together with the core reset only (interface specification, section 1.2).
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_fabric_reset_sync.sync_second"]
-reason = "the synchronized fabric reset enters the core domain through a two-stage synchronizer, whose output clears the status transfer only together with the core reset"
+scheme = "reset"
+from   = ["u_fabric_reset_sync.sync_rst_n"]
+reason = "the synchronized fabric reset reaches the core domain only at the first stage of a two-stage synchronizer, whose output clears the status transfer together with the core reset"
 
 # Static test controls (bist_mode is a core-clock input with its own budget)
 [[crossing]]
