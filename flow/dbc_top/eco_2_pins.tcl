@@ -170,9 +170,16 @@ foreach pin_name $violators {
     dict set done $net_name $pin_name
   }
 }
+# Each net is found again from its pin, since a name from the timer may
+# carry escapes that the database's names lack.
 dict for {net_name pin_name} $done {
   set pin [get_pins $pin_name]
-  set net [$block findNet $net_name]
+  set load [$block findITerm $pin_name]
+  if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+    utl::error FLW 849 "Slew pin $pin_name: no database pin or net."
+  }
+  set net [$load getNet]
+  set net_name [$net getName]
   set bterms [$net getBTerms]
   set drivers {}
   foreach iterm [$net getITerms] {
@@ -180,7 +187,6 @@ dict for {net_name pin_name} $done {
       lappend drivers $iterm
     }
   }
-  set load [$block findITerm $pin_name]
   lassign [$load getAvgXY] found lx ly
   if {[llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "INPUT"} {
     # Halfway along the wire: a BUFx12f beside the port left 383.6 ps at
@@ -200,7 +206,7 @@ dict for {net_name pin_name} $done {
   } else {
     utl::error FLW 846 "Slew pin [get_full_name $pin] on $net_name: no port or single cell driver."
   }
-  insert_buffer -net [get_nets $net_name] -buffer_cell $cell \
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
     -buffer_name eco_wire_buffer_$slew_buffers -net_name eco_wire_net_$slew_buffers \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   dbc_touch $net
