@@ -195,8 +195,12 @@ dict for {net_name pin_name} $done {
     set x [expr {($px + $lx) / 2}]
     set y [expr {($py + $ly) / 2}]
     set cell BUFx12f_ASAP7_75t_R
-  } elseif {[llength $drivers] == 1 && ![[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+  } elseif {[llength $drivers] == 1} {
+    # A partition's output pin gets a BUFx12f, as a port does
     lassign [[lindex $drivers 0] getAvgXY] found dx dy
+    if {!$found} {
+      utl::error FLW 845 "Slew pin $pin_name: its driver has no location."
+    }
     set x [expr {($dx + $lx) / 2}]
     set y [expr {($dy + $ly) / 2}]
     set cell [[[[lindex $drivers 0] getInst] getMaster] getName]
@@ -204,7 +208,7 @@ dict for {net_name pin_name} $done {
       set cell BUFx12f_ASAP7_75t_R
     }
   } else {
-    utl::error FLW 846 "Slew pin [get_full_name $pin] on $net_name: no port or single cell driver."
+    utl::error FLW 846 "Slew pin [get_full_name $pin] on $net_name: no port or single driver."
   }
   insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
     -buffer_name eco_wire_buffer_$slew_buffers -net_name eco_wire_net_$slew_buffers \
