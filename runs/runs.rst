@@ -84,6 +84,10 @@ has been routed yet, so there is no DRC count.
    T10K   dbc_top           2      pin ECO     +0.4      n/a        +5.9       0         0           n/a     224,075 (988.0 x 226.8)
    T10L   dbc_top           2      pin ECO     stopped   n/a        n/a        n/a       stopped     n/a     224,075 (988.0 x 226.8)
    T10M   dbc_top           2      pin ECO     +21.6     n/a        +6.5       0         0           n/a     224,075 (988.0 x 226.8)
+   P15H   dbc_tile          2      ECO         +4.6      n/a        +3.2       0         0           0.56    31,845 (204.8 x 155.5)
+   P13H   dbc_propagation   2      ECO         +7.9      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
+   T11    dbc_top           2      6_final     +48.3     n/a        -22.9      0         0           n/a     224,075 (988.0 x 226.8)
+   T11E   dbc_top           2      ECO         -4.9      n/a        -2.9       0         0           n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -194,7 +198,12 @@ flow's ECO (delay cells beside the partitions' input pins, buffers on the
 last long wires), each from T10's routed database, with their judge's
 figures (section 41): T10F stopped in its router, T10G was rejected for
 34 slew pins, T10H to T10K were kept in turn and each replaced by the
-next, T10L was stopped, T10M is the release's.
+next, T10L was stopped, T10M is the release's. The second P15H and P13H
+rows are the partitions built again from the committed files for release
+1.3, with the same figures; T11 is the top laid out again from synthesis on
+their views after the register file's change, with the ECO step's
+extraction of the routed database, and T11E the flow's ECO, rejected for
+setup by its judge (section 43).
 ``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 
