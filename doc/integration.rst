@@ -388,12 +388,12 @@ supplies at its own supply pins, with the results below.
    ===================  =====  =======  =================================  ====
    Level                Share  Limit    Result                             Run
    ===================  =====  =======  =================================  ====
-   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S30
+   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S33
                                         VSS 0.543 % (3.42 mV)
-   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S31
+   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S34
                                         VSS 0.290 % (1.83 mV)
-   ``dbc_top``          2%     12.6 mV  VDD 1.088 % (6.85 mV),             S32
-                                        VSS 1.079 % (6.80 mV)
+   ``dbc_top``          2%     12.6 mV  VDD 1.087 % (6.85 mV),             S35
+                                        VSS 1.119 % (7.05 mV)
    ===================  =====  =======  =================================  ====
 
 The tile's drop had peaked at 1.0317% (S23) at two core-clock buffers (a
@@ -403,14 +403,10 @@ fed only from the M5 strap 2.5 um east of them; the ECO moves both under
 that strap (``flow/common/eco.tcl``), and the lowest node is now elsewhere
 (``clkload0``). The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW
 to every 256x64 SRAM at full access. The power at SS was 65.903 mW for a
-tile (S30), 11.583 mW for the propagation partition (S31), and 303.17 mW
-for the engine at the top (S32), which counts each partition with the
-power of its own sign-off run. The top's drop peaks at nodes over the
-near tiles (6.85 mV over ``u_tile_east_near``). S28, whose run had
-started while the partitions' runs emptied their folders, had read
-27.943 mW and 0.560 %; S29, run alone on the same layout, read 303.14 mW
-and 1.088 %, so S28's figures are not used here. These figures are
-estimates, because the SRAM views are typical only.
+tile (S33), 11.583 mW for the propagation partition (S34), and 303.10 mW
+for the engine at the top (S35), which counts each partition with the
+power of its own sign-off run. These figures are estimates, because the
+SRAM views are typical only.
 
 8 Test
 ======
@@ -487,20 +483,19 @@ A run proceeds as follows:
    ``bist_done`` stays 0 after a run that a core reset abandoned.
 
 The testbench's BIST run ended after 10,283 core cycles with no fail (figure
-of sign-offs S23, S24 and S25), and the same run passed on the final
-netlists of release 1.0 (runs P15E, P13F and T9, ``make gatesim-bist``):
+of sign-offs S33, S34 and S35), and the same run passed on the final
+netlists of release 1.3 (runs P15H, P13H and T11M, ``make gatesim-bist``):
 41 of 41 macros, at most 11 active at once, the status read back over
 AHB-Lite from three reset states.
 
 9 Known misses
 ==============
 
-None is open. In the sign-offs of release 1.2 (``make signoff`` on commit
-c7bba34) every level reached SIGNOFF PASS: the tile (S30, run P15H), the
-propagation partition (S31, run P13H) and the top (S32, run T10M); the
-project's own checks passed too, flat timing from the hand-off's files
-among them (setup +15.3 ps at SS, hold +2.5 ps at FF on a tile reset,
-``runs/flat_timing_t10m.txt``). The pending list is empty. Release 1.1
-had left the top open on hold at the partitions' input pins (-30.7 ps at
-FF) and on 4 slew pins, and flat timing failing on hold; the top's own ECO
-steps (``flow/dbc_top/eco_*.tcl``) closed both.
+One miss is open. In the sign-offs of release 1.3 (``make signoff`` on
+commit f41a779) the tile (S33, run P15H) and the propagation partition
+(S34, run P13H) reached SIGNOFF PASS, and the top (S35, run T11M) is
+SIGNOFF OPEN on one pin over the 0.32 ns slew limit at SS
+(``wire10137/A``, 0.3256 ns, the input of a repeater about 172 um from
+its BUFx16f driver), listed in ``signoff/pending``. Every other check of
+the top passed, setup +42.5 ps and hold +6.1 ps at FF among them.
+The own checks of the release run had not ended when this note was written.

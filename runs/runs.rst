@@ -88,6 +88,7 @@ has been routed yet, so there is no DRC count.
    P13H   dbc_propagation   2      ECO         +7.9      n/a        +10.6      0         0           0.53    14,706 (85.1 x 172.8)
    T11    dbc_top           2      6_final     +48.3     n/a        -22.9      0         0           n/a     224,075 (988.0 x 226.8)
    T11E   dbc_top           2      ECO         -4.9      n/a        -2.9       0         0           n/a     224,075 (988.0 x 226.8)
+   T11M   dbc_top           2      pin ECO     +41.9     n/a        +6.1       0         0           n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -202,8 +203,9 @@ next, T10L was stopped, T10M is the release's. The second P15H and P13H
 rows are the partitions built again from the committed files for release
 1.3, with the same figures; T11 is the top laid out again from synthesis on
 their views after the register file's change, with the ECO step's
-extraction of the routed database, and T11E the flow's ECO, rejected for
-setup by its judge (section 43).
+extraction of the routed database, T11E the flow's ECO, rejected for
+setup by its judge, and T11M the top's own pin ECO, kept, the release's
+(section 43).
 ``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 
