@@ -498,4 +498,7 @@ SIGNOFF OPEN on one pin over the 0.32 ns slew limit at SS
 (``wire10137/A``, 0.3256 ns, the input of a repeater about 172 um from
 its BUFx16f driver), listed in ``signoff/pending``. Every other check of
 the top passed, setup +42.5 ps and hold +6.1 ps at FF among them.
-The own checks of the release run had not ended when this note was written.
+Flat timing from the hand-off's netlists, SPEF and standalone SDCs misses
+hold at FF by 0.5 ps in the func and bist modes (``scan_in[1]`` into
+``u_tile_west_far``; setup +15.3 ps and hold +9.6 ps at SS pass,
+``runs/flat_timing_t11m.txt``), also listed in ``signoff/pending``.

@@ -19,77 +19,87 @@ and the chain, lanes and broadcast logic below the row.*
 
 <img src="runs/dbc_top_route.png" alt="dbc_top routed" width="800">
 
-*The assembled top routed (run T10M): the partition row above the south
+*The assembled top routed (run T11M): the partition row above the south
 strip, with each partition's scan pins on the south edge under it.*
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the build of commit c7bba34 (`make signoff` from a clean
+Release 1.3 is the build of commit f41a779 (`make signoff` from a clean
 clone of it, with the machine's build folder, section "Targets and
-results"), recorded by the commit that carries the tag `v1.2`.
-**Every level is signed off**: the tile, the propagation partition and the
-top each reach SIGNOFF PASS in that run, and the project's own checks
-pass (scan chains and shift, reset simulation, flat timing from the
-hand-off's files, SLVT share, utilization and outlines). The pending list
-(`signoff/pending`) is empty.
+results"). **The design is not signed off in this release**: the tile and the propagation partition reach SIGNOFF PASS, the top is SIGNOFF OPEN on one slew pin, and flat timing misses hold at FF by 0.5 ps; both misses are listed in `signoff/pending`.
 
 Verdicts of the release run:
 
-- tile, S30 on run P15H: SIGNOFF PASS, 27 checks (setup +5.7 ps, hold
-  +3.2 ps, static drop 0.524% on VDD and 0.543% on VSS, no slew pin,
-  routing, DRC, LVS and mutants among them).
-- propagation partition, S31 on run P13H: SIGNOFF PASS, 27 checks (setup
-  +7.9 ps with every frontier output passing, hold +10.6 ps).
-- top, S32 on run T10M: SIGNOFF PASS, 28 checks (setup +29.0 ps and hold
-  +6.5 ps in every mode and corner, no slew pin, clocks, levels, routing,
-  DRC, LVS, static drop 1.088% on VDD and 1.079% on VSS).
-- own checks: scan chains and shift on every level, reset simulation,
-  the hand-off's SDC check, SLVT share (13.8% for the engine) and
-  utilization pass; flat timing from the hand-off's netlists, SPEF and
-  standalone SDCs passes (setup +15.3 ps at SS, hold +10.1 ps at SS and
-  +2.5 ps at FF, the least on a tile reset; `runs/flat_timing_t10m.txt`).
-- `make signoff`: 5,360 s, status 0 (`runs/makesignoff_t10m.txt`).
+- tile, S33 on run P15H (built again from the committed files): SIGNOFF
+  PASS, 27 checks (setup +5.7 ps, hold +3.2 ps, static drop 0.524% on VDD
+  and 0.543% on VSS).
+- propagation partition, S34 on run P13H (built again): SIGNOFF PASS, 27
+  checks (setup +7.9 ps, hold +10.6 ps).
+- top, S35 on run T11M: SIGNOFF OPEN, 27 checks pass (setup +42.5 ps and hold +6.1 ps at FF, +25.3 ps at SS, in every mode; clocks, levels, crossings, routing, DRC, LVS, static drop 1.087% on VDD and 1.119% on VSS), electrical open on one pin over the slew limit (`wire10137/A`, 0.3256 ns against 0.32 ns at SS), the pending row.
+- own checks: scan chains and shift on every level, reset simulation, the hand-off's SDC check, SLVT share (13.8% for the engine), utilization and the case-budget check pass; flat timing from the hand-off's netlists, SPEF and standalone SDCs fails on hold at FF by 0.5 ps (`scan_in[1]` into `u_tile_west_far`, func and bist; setup +15.3 ps, hold +9.6 ps at SS; `runs/flat_timing_t11m.txt`).
+- `make signoff`: 8,467 s, status 1 (`runs/makesignoff_t11m.txt`).
 
-The top's run T10M is T10 (release 1.1) with the top's own ECO steps
-after the flow's ECO: a delay cell beside each partition input pin whose
-hold slack was under 20 ps (547 pins), and a buffer halfway along the
-three nets with a pin over the slew limit (`runs/layout.rst`, section 41).
-The partitions are the databases of release 1.1. The hand-off folder
-(`make handoff`: merged GDS, partition LEF and Liberty, BIST macro map,
-scan chain description, level netlists and SPEF, standalone SDC per level
-and mode, flat timing from exactly those files) was built on the release
-run's clone after it (658 s, exit 0; every hand-off check passes;
-`runs/handoff.rst`). `make gatesim-bist` passed
-on the final netlists of P15H, P13H and T10M (551 s;
-`runs/gatesim_bist_t10m.txt`). Release 1.1 (tag `v1.1`, commit 8c33816) had
-both partitions signed off and the top open on hold and slew; release 1.0
-(tag `v1.0`, commit 7173d97) had no level signed off.
+Changes against release 1.2, each with a check that fails on release
+1.2 and passes on this release:
+
+- A frame's or BIST run's result reported in the last core cycles before
+  a core reset now reaches the registers. The status transfer's flags and
+  request are cleared only when both resets are asserted together (the
+  synchronized fabric reset enters the core domain through a new two-flop
+  synchronizer), so a core reset alone no longer cuts a request. Bench
+  checks in `+test=reset_core` (a core reset 0.28 to 1.68 ns after the
+  last label), `+test=bist` (a core reset just after `bist_done` rises)
+  and `+test=reset_both` (no event after both resets).
+- A write of `CONTROL.APPLY` during a pending apply is held for at most 16
+  wait states; while the core is held in reset the write then completes
+  and its apply is queued behind the pending one (release 1.2 held the bus
+  for the whole core reset, 162 wait states in the bench). Bench check in
+  `+test=apply`, and every run fails on a transfer of more than 16 wait
+  states.
+- `bist_mode` is timed as a core-clock input with its 500 ps budget in
+  every mode (release 1.2 held it by case analysis, so the budget timed
+  nothing). Check: `make case-budget`, which fails on release 1.2's
+  constraints. The bench's checks of the `bist_mode` edges pass on both
+  releases, since the RTL did not change there.
+
+The interface specification and the specification state the new
+behaviour and its bounds. The partitions are unchanged; they were built
+again from the committed files, each stage with the figures of P15H and
+P13H. The top (run T11) was laid out again from synthesis; the flow's ECO
+was rejected by its judge for setup, and the top's own pin ECO (T11M:
+402 delay cells at partition input pins, 7 halfway buffers on slew nets)
+was kept (`runs/layout.rst`, section 43). `make gatesim-bist` passed on
+the final netlists of P15H, P13H and T11M (641 s;
+`runs/gatesim_bist_t11m.txt`). `make handoff` was not run for this
+release. Release 1.2 (commit c7bba34, records d057187) had every level
+signed off on the earlier RTL; release 1.1 (commit 8c33816) and release
+1.0 (commit 7173d97) were not signed off.
 
 ## Targets and results
 
-Figures come from one `make signoff` on a clean clone of commit c7bba34
-with the machine's build folder (started 2026-12-26 16:29 UTC, 5,360 s, status 0),
-whose `signoff run --record` runs are S30 (tile, run P15H), S31
-(propagation, run P13H) and S32 (top, run T10M), and from the runs named
-in the table. Verdict lines: `runs/makesignoff_t10m.txt`; full reports:
+Figures come from one `make signoff` on a clean clone of commit f41a779
+with the machine's build folder (started 2026-12-27 12:47 UTC, 8,467 s, status 1),
+whose `signoff run --record` runs are S33 (tile, run P15H), S34
+(propagation, run P13H) and S35 (top, run T11M), and from the runs named
+in the table. Verdict lines: `runs/makesignoff_t11m.txt`; full reports:
 `runs/signoff/`. Earlier sign-offs are kept there under their names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation +7.9 ps (every frontier output passes); top +29.0 ps in every mode | S30, S31, S32 |
-| Hold | no violation | tile +3.2 ps; propagation +10.6 ps; top +6.5 ps (S29 on T10: -30.7 ps at FF at the partitions' input pins) | S30, S31, S32 |
-| Flat timing | setup and hold met across levels | PASS: setup +15.3 ps at SS; hold +10.1 ps at SS, +2.5 ps at FF (a tile reset) | `runs/flat_timing_t10m.txt` (`make signoff`) |
-| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S30 |
-| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S30 |
-| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release (P15H, P13H, T10M) | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t10m.txt`, 551 s) |
-| Coverage | 90% of lines and branches | passes at every level | S30, S31, S32 |
-| Mutants | 26 of 30 and 14 of 20 | passes at every level | S30, S31, S32 |
+| Core clock, setup at SS | 1.0 GHz | tile +5.7 ps; propagation +7.9 ps (every frontier output passes); top +42.5 ps in every mode | S33, S34, S35 |
+| Hold | no violation | tile +3.2 ps; propagation +10.6 ps; top +6.1 ps at FF, +25.3 ps at SS (T11 before its pin ECO: -22.9 ps at FF at the partitions' input pins) | S33, S34, S35 |
+| Flat timing | setup and hold met across levels | FAIL on hold at FF: -0.5 ps (`scan_in[1]` into `u_tile_west_far`, pending); setup +15.3 ps at SS; hold +9.6 ps at SS | `runs/flat_timing_t11m.txt` (`make signoff`) |
+| Matrix throughput | matrix cycles x lanes at most 266,240 | 131,090 x 2 = 262,180 | bench `+test=workload`, S33 |
+| Full frame at the ports | recorded | 137,760 core cycles | bench `+test=workload`, S33 |
+| BIST run | within 16,000 core cycles | 10,283 cycles, 41 macros, at most 11 active, on RTL and on the final netlists of this release (P15H, P13H, T11M) | bench `+test=bist`; `make gatesim-bist` (`runs/gatesim_bist_t11m.txt`, 641 s) |
+| Coverage | 90% of lines and branches | passes at every level | S33, S34, S35 |
+| Mutants | 26 of 30 and 14 of 20 | passes at every level | S33, S34, S35 |
 | Scan chains | at most 1,200 flops, shift through every chain | chains and shift pass on every level's final netlist | `make signoff` |
-| Static IR drop | 1% in a partition, 2% at the top | tile VDD 0.524%, VSS 0.543%; propagation VDD 0.249%, VSS 0.290%; top VDD 1.088%, VSS 1.079% | S30, S31, S32 |
-| DRC and LVS | no error beyond a stock block's | pass at every level (DRC, LVS and routing) | S30, S31, S32 |
-| Clock slew | 60 ps at TT | pass at every level | S30, S31, S32 |
-| Slew | 0.32 ns at SS | passes at every level | S30, S31, S32 |
-| SLVT share | at most 32% of cells | tile 14.2%, propagation 12.5%, top 13.5%, engine 13.8% | `make signoff` |
+| Static IR drop | 1% in a partition, 2% at the top | tile VDD 0.524%, VSS 0.543%; propagation VDD 0.249%, VSS 0.290%; top VDD 1.087%, VSS 1.119% | S33, S34, S35 |
+| DRC and LVS | no error beyond a stock block's | pass at every level (DRC, LVS and routing) | S33, S34, S35 |
+| Clock slew | 60 ps at TT | pass at every level (top 35.1 ps) | S33, S34, S35 |
+| Slew | 0.32 ns at SS | partitions pass; top: 1 pin over, `wire10137/A` 0.3256 ns (pending) | S33, S34, S35 |
+| SLVT share | at most 32% of cells | tile 14.2%, propagation 12.5%, top 13.4%, engine 13.8% | `make signoff` |
 | Outlines | tiles 1.3:1 at 54% within 33,500 um2, propagation 1:2 at 46% within 15,900 um2 | tile 0.536 utilization, propagation 0.470, top 0.691; channels 10.34 to 10.37 um | `make signoff` |
 | Placed cells | about 118,000 | 236,084 cells with a function in all instances (P12, T6); the specification gives the reason (section 5.1) | `runs/slvt_share_p12.txt` |
 
@@ -125,35 +135,38 @@ keyed apart, so that a change in them redoes only their target.
 
 ## What is closed and open
 
-Closed in the pass of this release (`runs/layout.rst`, section 41):
-- The top's hold at the partitions' input pins (-30.7 ps at FF on 170
-  endpoints in S29). STA sessions on S29's layout put the partitions'
-  registers about 100 ps after the top registers' mean at both corners
-  once routed (83 to 118 ps), with 81 ps or more of setup slack at SS on
-  every failing pin. The top's own ECO steps give each partition input
-  pin under 20 ps of hold a delay cell beside the pin, chosen from the
-  Liberty tables at the pin's load within a setup guard, timed again and
-  taken up in size where still short; only the changed nets are routed
-  again, and a judge of its own keeps the result only if no figure is
-  worse (T10M: hold +6.5 ps at FF in the flow's extraction).
-- The top's 4 slew pins (the `bist_mode` port net and two wires between
-  repeaters): a buffer halfway along each net.
-- Flat timing from the hand-off's files: hold -25.4 ps at FF and -20.9 ps
-  at SS in release 1.1, now +2.5 ps and +10.1 ps, from the same delay
-  cells.
+Closed in the pass of this release (`runs/layout.rst`, section 43):
+- A result reported in the last core cycles before a core reset was lost
+  (frames with the reset port falling 1 or 2 cycles after the last label,
+  BIST runs at some clock phases); the status transfer now goes on
+  through a core reset.
+- A held `CONTROL.APPLY` during a core reset held the bus for the whole
+  reset; every transfer now ends within 16 wait states.
+- `bist_mode` was untimed in every mode; it is timed with its 500 ps
+  budget in func, bist and shift, and meets it (S35, slack).
 
-Open: nothing in `signoff/pending`. Weaknesses that stay: the thinnest
-margins are flat hold on a tile reset (+2.5 ps at FF) and the top's hold
-(+6.5 ps); the pin ECO's cell tables come from the Liberty at 20 ps of
-input slew, and a BUFx4 that they rated at 26.6 ps gained 7.6 ps at a
-broadcast pin before each pin was timed again (`runs/layout.rst`,
-section 41; a comment in `flow/dbc_top/eco_2_pins.tcl` calls this a miss
-of up to 14 ps, where the difference there is 19 ps); the cause of the partitions' clock lag
-(about 100 ps after the top registers' mean once routed, 3 to 40 ps in
-the tree step's estimates) is met by delay at the pins, not mended in the
-tree; the propagation ECO of P13H ran on 7 threads against the level's
-setting of 8, so its bit-for-bit repeat from committed files is not
-shown.
+Open (`signoff/pending`): the top has one pin over the 0.32 ns slew limit
+at SS, `wire10137/A` at 0.3256 ns in S35 (the input of a repeater about
+172 um from its driver, a BUFx16f). It was under the limit in the pin
+ECO's base, which had seven others; the ECO buffered those seven, and its
+judge, which compares the number of slew pins and not their names, kept
+the result with one. No run mended it in this release.
+
+Open (`signoff/pending`): flat timing from the hand-off's files misses
+hold at FF by 0.5 ps on `scan_in[1]` into
+`u_tile_west_far/u_chain/row_out_data[3]` in the func and bist modes
+(release 1.2: +2.5 ps on a tile reset), where the top's own sign-off
+reads +6.1 ps; the views' checks at the partition pins are more lenient
+than the flat netlist's by that much. No run mended it in this release.
+
+Weaknesses that stay: the thinnest margins are the top's hold (+6.1 ps at FF
+in S35) and flat hold at FF; the pin ECO's cell tables come from the Liberty at
+20 ps of input slew and miss by up to 19 ps before each pin is timed
+again; the partitions' clock lag behind the top registers' mean once
+routed is met by delay at the partition pins, not mended in the tree;
+the partitions were rebuilt with the figures of P15H and P13H, but their
+earlier databases were gone, so no bit-for-bit comparison was made;
+`make handoff` was not run for this release.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
