@@ -156,8 +156,8 @@ Open (`signoff/pending`): flat timing from the hand-off's files misses
 hold at FF by 0.5 ps on `scan_in[1]` into
 `u_tile_west_far/u_chain/row_out_data[3]` in the func and bist modes
 (release 1.2: +2.5 ps on a tile reset), where the top's own sign-off
-reads +6.1 ps; the views' checks at the partition pins are more lenient
-than the flat netlist's by that much. No run mended it in this release.
+reads +6.1 ps at its worst endpoint. The gap between the two was not
+traced, and no run mended the miss in this release.
 
 Weaknesses that stay: the thinnest margins are the top's hold (+6.1 ps at FF
 in S35) and flat hold at FF; the pin ECO's cell tables come from the Liberty at
