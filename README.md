@@ -127,7 +127,7 @@ and Python 3 with NumPy.
 | `make handoff` | the delivery folder: merged GDS and its hierarchy check, partition LEF and Liberty with their pin check, BIST macro map checked against the interface specification, scan chain description, level netlists and SPEF, a standalone SDC per level and mode written by the timer, and flat timing from exactly those files; `make handoff-bad` shows each check failing on a bad input |
 | `make gatesim-bist` | the testbench's BIST run on the final netlists of all levels bound together (Verilator, no cell delays) |
 | `make signoff` | every level from a clean checkout to GDS, the ECOs, `signoff run` on each level and the own checks (flat timing from the hand-off's netlists, SPEF and standalone SDCs), with its wall time |
-| `make ci` | what `.ci/run` runs (on a clean clone of commit a543b46 with an empty HOME it exited 0 after 1,336 s; the floorplan check passed and both of its bad inputs failed as required) |
+| `make ci` | what `.ci/run` runs (on a clean clone of commit 1c54b77 with an empty HOME it exited 0 after 1,441 s; the case-budget and floorplan checks passed and their bad inputs failed as required) |
 
 Flow stages are redone when the content of their inputs changes
 (`scripts/stage_stamp.py`), not their dates; a level's own ECO steps are
