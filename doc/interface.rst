@@ -103,7 +103,8 @@ Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
 - The configuration already applied in the core is kept, and frames go on.
 - A frame or BIST result that the core reports while the fabric domain is in
   reset is delivered to the registers, with its interrupt status bit, at the
-  5th ``fabric_clk`` edge after ``fabric_rst_n`` rises.
+  5th ``fabric_clk`` edge after ``fabric_rst_n`` rises if no earlier result is
+  waiting, and otherwise in the next transfer, by the 13th edge.
 - A result whose transfer to the registers is in progress when the fabric
   reset is asserted is either delivered after release or cleared with the
   other registers.
