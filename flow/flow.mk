@@ -61,8 +61,11 @@ dbc_run = $(call dbc_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
 # Stages
 # ============================================================================
 
-# A level's own ECO steps (stage_stamp.py keys them apart)
-$(foreach level,$(DBC_LEVELS),$(eval DBC_LEVEL_ECO_$(level) := $(sort $(wildcard $(DBC_ROOT)/flow/$(level)/eco_*.tcl))))
+# A level's own ECO steps, flow/LEVEL/eco_N_*.tcl in name order, and their
+# inputs, which include the procedures that the steps share
+# (flow/LEVEL/eco_procs.tcl; stage_stamp.py keys them all apart)
+$(foreach level,$(DBC_LEVELS),$(eval DBC_LEVEL_ECO_$(level) := $(sort $(wildcard $(DBC_ROOT)/flow/$(level)/eco_[0-9]_*.tcl))))
+$(foreach level,$(DBC_LEVELS),$(eval DBC_LEVEL_ECO_INPUTS_$(level) := $(sort $(wildcard $(DBC_ROOT)/flow/$(level)/eco_*.tcl))))
 
 define dbc_level_rules
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) \
@@ -120,7 +123,7 @@ $(DBC_BUILD)/$(1)/logs/6_eco.log: $(DBC_BUILD)/$(1)/results/5_route.odb $(DBC_RO
 	touch $$@
 
 # A level's own ECO steps, in name order, each with its own judge among them
-$(DBC_BUILD)/$(1)/logs/6_eco_level.log: $(DBC_BUILD)/$(1)/logs/6_eco.log $(DBC_LEVEL_ECO_$(1))
+$(DBC_BUILD)/$(1)/logs/6_eco_level.log: $(DBC_BUILD)/$(1)/logs/6_eco.log $(DBC_LEVEL_ECO_INPUTS_$(1))
 	$$(foreach step,$(DBC_LEVEL_ECO_$(1)),$$(call dbc_run,$(1),$$(step),6_$$(basename $$(notdir $$(step)))) && ) true
 	$$(call dbc_orfs,$(1)) do-6_report do-gds
 	touch $$@

@@ -1,12 +1,13 @@
 # ============================================================================
-# eco_2_pins.tcl : the top's last ECO, at the partitions' input pins and on
+# eco_3_pins.tcl : the top's last ECO, at the partitions' input pins and on
 # the last long wires
 # ============================================================================
 
-# Runs after the flow's ECO (eco.tcl and its judge), on the database that
-# the judge kept (6_1_base, a copy of 6_1_fill), with the parasitics that
-# eco_1_base.tcl extracted from it, and writes 6_1_fill again;
-# eco_3_judge.tcl then keeps or drops the result.
+# Runs after the flow's ECO (eco.tcl and its judge) and the clock-pin step,
+# on the database that the clock-pin step wrote (6_1_clock, the judge's
+# base 6_1_base with a buffer beside each slow-edged partition clock pin),
+# with the parasitics that it extracted, and writes 6_1_fill again;
+# eco_4_judge.tcl then keeps or drops the result of both steps.
 #
 # Why a step of its own (run T10, sign-off S29): the top missed hold only at
 # partition input pins (170 of 11,746 endpoints at FF, worst -30.7 ps at
@@ -31,6 +32,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DBC_FLOW)/common/eco_figures.tcl
+source $::env(DBC_FLOW)/dbc_top/eco_procs.tcl
 
 # Hold target at the partition pins, in ps of the flow's extraction. The
 # flow's extraction read the routed T10 at -26.4 ps where the sign-off read
@@ -97,11 +99,11 @@ proc dbc_interpolate {loads values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-dbc_eco_load 6_1_base
+dbc_eco_load 6_1_clock
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_base_judge.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_clock.spef
 }
 set_propagated_clock [all_clocks]
 dbc_eco_func
@@ -125,12 +127,7 @@ remove_fillers
 global_route -start_incremental
 
 # Cells of the base, held in place at legalisation
-set earlier {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend earlier $inst
-  }
-}
+set earlier [dbc_eco_placed]
 
 # Nets whose pins change lose their wires below. insert_buffer appends a
 # number to the names that it is given, so nets are found by their pins.
@@ -145,9 +142,12 @@ proc dbc_touch {net} {
 # ----------------------------------------------------------------------------
 # First, while every net still has its extracted parasitics
 set slew_buffers 0
-# The pins over the slew limit, from the timer's own report
-set slew_report $::env(REPORTS_DIR)/6_eco_pins_slew.rpt
-report_check_types -max_slew -violators > $slew_report
+# The pins over the slew limit or within its guard, from the timer's report
+# on the base (eco_1_base.tcl); the clock-pin step changed no signal net.
+set slew_report $::env(RESULTS_DIR)/6_1_base_slew_near.rpt
+if {![file exists $slew_report]} {
+  utl::error FLW 852 "No slew report $slew_report."
+}
 set handle [open $slew_report]
 set violators {}
 foreach line [split [read $handle] "\n"] {
@@ -160,7 +160,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-utl::info FLW 854 "[llength $violators] pins over the slew limit: $violators"
+utl::info FLW 854 "[llength $violators] pins over the slew limit or within its guard: $violators"
 set done {}
 # One buffer a net, for its first pin over the limit, the nets all taken
 # before any change
@@ -174,7 +174,12 @@ foreach pin_name $violators {
 # carry escapes that the database's names lack.
 dict for {net_name pin_name} $done {
   set pin [get_pins $pin_name]
+  # The database escapes the brackets of a register's name
+  # (u_broadcast/side_data\[9\]$_DFF_P_/D), which the timer's name lacks.
   set load [$block findITerm $pin_name]
+  if {$load eq "NULL"} {
+    set load [$block findITerm [regsub -all {([][])} $pin_name {\\\1}]]
+  }
   if {$load eq "NULL" || [$load getNet] eq "NULL"} {
     utl::error FLW 849 "Slew pin $pin_name: no database pin or net."
   }
@@ -332,8 +337,9 @@ foreach inst [$block getInsts] {
 # sped up once the partition pin left its net, and the views' hold checks
 # ask more of the sharper slew that the new cell gives the pin (204.8 ps
 # there at 14 ps of slew; S29 read 178.1 ps at scan_in[5] with 68 ps).
+# Three rounds were too few in run T11M: the third still replaced 139 cells.
 set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set changed 0
   dict for {name larger} $upsizes {
     set iterm [$block findITerm $name]
@@ -365,18 +371,26 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::info FLW 844 "$candidates partition pins under the hold target of $hold_target ps:\
   $inserted delay cells ($partial covering part of the miss), $skipped_setup left for setup."
+set under 0
+set lowest ""
+dict for {name larger} $upsizes {
+  set hold [get_property [get_pins $name] slack_min]
+  if {[string is double -strict $hold] && $hold < $hold_target} {
+    incr under
+    if {$lowest eq "" || $hold < [lindex $lowest 1]} {
+      set lowest [list $name $hold]
+    }
+  }
+}
+if {$under} {
+  utl::warn FLW 862 [format "%d pins with a delay cell stay under the target, lowest %s at %.1f ps." \
+    $under {*}$lowest]
+}
 
 # ----------------------------------------------------------------------------
 # Legalisation with every earlier cell fixed, and routing of the changed nets
 # ----------------------------------------------------------------------------
-foreach inst $earlier {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $earlier {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+dbc_eco_legalise $earlier
 set stub_max 0.0
 foreach iterm $stubs {
   lassign [$iterm getAvgXY] found px py
@@ -389,46 +403,8 @@ foreach iterm $stubs {
 }
 utl::info FLW 849 [format "Longest stub from a delay cell to its partition pin: %.1f um." $stub_max]
 
-# Routing
-# Only the changed nets lose their wires, so that the clock nets and every
-# other net keep the routes that the base was timed with. A version that
-# routed the whole level again (from a fresh global route) moved the
-# partitions' clock pins enough to leave -7.8 ps of hold at scan inputs
-# that had taken a delay cell, and left 34 slew pins on long wires between
-# repeaters (the judge kept the base).
 set drc_report $::env(REPORTS_DIR)/6_eco_pins_drc.rpt
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 851 "[dict size $touched] nets changed by the pin ECO lose their wires."
-global_route -end_incremental
-
-# A pin next to new cells can lose its access point (DRT-1231): that cell's
-# nets lose their wires too, and the router runs again.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error $message
-  }
-  set pin_name [lindex $pins end]
-  set inst [$block findInst [regsub {/[^/]+$} [regsub -all {\\} $pin_name {}] {}]]
-  if {$inst eq "NULL"} {
-    error "No instance for $pin_name: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 855 "No access point at $pin_name; its cell's nets are routed again."
-}
+dbc_eco_route [dict keys $touched] $drc_report
 
 filler_placement $::env(FILL_CELLS)
 global_connect

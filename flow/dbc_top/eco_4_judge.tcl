@@ -1,15 +1,18 @@
 # ============================================================================
-# eco_3_judge.tcl : keep the top's pin ECO only if it is no worse
+# eco_4_judge.tcl : keep the top's own ECO steps only if they are no worse
 # ============================================================================
 
-# As eco_judge.tcl, against the database that the pin ECO started from
-# (6_1_base, whose figures eco_1_base.tcl wrote in a session of its own): the
-# result is extracted and timed with the sign-off's functional constraints,
-# and the base replaces it when setup or hold (at either corner) is worse,
-# when more pins break the slew or capacitance limits, or when the router
-# left any marker.
+# As eco_judge.tcl, against the database that the top's steps started from
+# (6_1_base, whose figures and misses eco_1_base.tcl wrote in a session of
+# its own): the result of the clock-pin and pin ECOs is extracted and timed
+# with the sign-off's functional constraints, and the base replaces it when
+# setup or hold (at either corner) is worse, when any pin over the slew or
+# capacitance limit was not over it in the base or is further over it than
+# there, or when the router left any marker. The pin ECO of run T11M was
+# kept by a count of slew pins (1 against 7) with a new pin over the limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DBC_FLOW)/common/eco_figures.tcl
+source $::env(DBC_FLOW)/dbc_top/eco_procs.tcl
 
 dbc_eco_load 6_1_fill
 set eco [dbc_eco_figures 6_1_fill]
@@ -44,10 +47,16 @@ foreach figure {setup hold slow_hold} {
     lappend worse $figure
   }
 }
-foreach figure {slew cap} {
-  if {[dict get $eco $figure] > [dict get $base $figure]} {
-    lappend worse $figure
-  }
+# Pin by pin
+set base_violators [dbc_violators_read $::env(RESULTS_DIR)/6_1_base_violators.txt]
+set eco_violators [dbc_violators]
+set worse_pins [dbc_violators_worse $base_violators $eco_violators]
+foreach entry $worse_pins {
+  lassign $entry kind pin after before
+  utl::warn FLW 881 "Pin ECO: $kind at $pin, slack $after against $before in the base."
+}
+if {[llength $worse_pins]} {
+  lappend worse "[llength $worse_pins] slew or capacitance pins"
 }
 set drc_report $::env(REPORTS_DIR)/6_eco_pins_drc.rpt
 if {![file exists $drc_report]} {
