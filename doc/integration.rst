@@ -217,7 +217,16 @@ inputs, a tile's hold constraint at FF came out 17.7 ps smaller, since the
 driver's delay was counted into the arc. The view writer ignores derates,
 while the top derates only a view's delay arcs, so each setup and hold arc
 of a view carries 5% of the insertion delay L in addition (13.0 ps at FF,
-21.3 ps at SS on the tile of S12). Sign-off checks only the skew among
+21.3 ps at SS on the tile of S12). The views are written for an ideal
+edge at the clock pin, so the top drives each partition's ``core_clk`` pin
+from a buffer beside it: the trunk's last stage, or a buffer that the top's
+ECO places where a clock repeater stands more than 10 um away. Driven over
+47 um of wire (73 ps of slew at FF), the west far tile's first clock buffer
+came about 8 ps later than its view allows (``runs/layout.rst``, section
+44). The views carry no share of the early derate on a partition's own data
+paths and assume an ideal slew at every data pin, so the top keeps its hold
+target at the partition pins (20 ps in the flow's extraction) above that
+difference, and flat timing checks it. Sign-off checks only the skew among
 each level's own port registers (passes at the top in S11), so the targets
 between levels are checked by flat timing alone. On the outputs of S7 the
 partitions' registers were clocked 95 to 140 ps after the top's own at SS

@@ -89,6 +89,7 @@ has been routed yet, so there is no DRC count.
    T11    dbc_top           2      6_final     +48.3     n/a        -22.9      0         0           n/a     224,075 (988.0 x 226.8)
    T11E   dbc_top           2      ECO         -4.9      n/a        -2.9       0         0           n/a     224,075 (988.0 x 226.8)
    T11M   dbc_top           2      pin ECO     +41.9     n/a        +6.1       0         0           n/a     224,075 (988.0 x 226.8)
+   T11N   dbc_top           2      clock+pin   +20.5     n/a        +6.0       0         0           n/a     224,075 (988.0 x 226.8)
    =====  ================  =====  ==========  ========  =========  =========  ========  ==========  ======  ==========================
 
 P1 is the resizer's figure before detailed placement, which stopped with
@@ -205,7 +206,9 @@ rows are the partitions built again from the committed files for release
 their views after the register file's change, with the ECO step's
 extraction of the routed database, T11E the flow's ECO, rejected for
 setup by its judge, and T11M the top's own pin ECO, kept, the release's
-(section 43).
+(section 43). T11N is the top's own ECO steps again on T11's routed
+database with the clock-pin buffer, the slew guard and the pin-by-pin
+judge, kept, release 1.4's (section 44).
 ``layout.rst`` records P5 to P15 and T1 to T9, and ``signoff/`` the
 sign-off runs.
 
