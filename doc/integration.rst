@@ -397,12 +397,12 @@ supplies at its own supply pins, with the results below.
    ===================  =====  =======  =================================  ====
    Level                Share  Limit    Result                             Run
    ===================  =====  =======  =================================  ====
-   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S33
+   ``dbc_tile``         1%     6.3 mV   VDD 0.524 % (3.30 mV),             S36
                                         VSS 0.543 % (3.42 mV)
-   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S34
+   ``dbc_propagation``  1%     6.3 mV   VDD 0.249 % (1.57 mV),             S37
                                         VSS 0.290 % (1.83 mV)
-   ``dbc_top``          2%     12.6 mV  VDD 1.087 % (6.85 mV),             S35
-                                        VSS 1.119 % (7.05 mV)
+   ``dbc_top``          2%     12.6 mV  VDD 1.087 % (6.85 mV),             S38
+                                        VSS 1.271 % (8.01 mV)
    ===================  =====  =======  =================================  ====
 
 The tile's drop had peaked at 1.0317% (S23) at two core-clock buffers (a
@@ -412,8 +412,8 @@ fed only from the M5 strap 2.5 um east of them; the ECO moves both under
 that strap (``flow/common/eco.tcl``), and the lowest node is now elsewhere
 (``clkload0``). The analysis adds 3.5 mW to every 256x128 SRAM and 2.0 mW
 to every 256x64 SRAM at full access. The power at SS was 65.903 mW for a
-tile (S33), 11.583 mW for the propagation partition (S34), and 303.10 mW
-for the engine at the top (S35), which counts each partition with the
+tile (S36), 11.583 mW for the propagation partition (S37), and 303.11 mW
+for the engine at the top (S38), which counts each partition with the
 power of its own sign-off run. These figures are estimates, because the
 SRAM views are typical only.
 
@@ -492,22 +492,19 @@ A run proceeds as follows:
    ``bist_done`` stays 0 after a run that a core reset abandoned.
 
 The testbench's BIST run ended after 10,283 core cycles with no fail (figure
-of sign-offs S33, S34 and S35), and the same run passed on the final
-netlists of release 1.3 (runs P15H, P13H and T11M, ``make gatesim-bist``):
+of sign-offs S36, S37 and S38), and the same run passed on the final
+netlists of release 1.4 (runs P15H, P13H and T11N, ``make gatesim-bist``):
 41 of 41 macros, at most 11 active at once, the status read back over
 AHB-Lite from three reset states.
 
 9 Known misses
 ==============
 
-One miss is open. In the sign-offs of release 1.3 (``make signoff`` on
-commit f41a779) the tile (S33, run P15H) and the propagation partition
-(S34, run P13H) reached SIGNOFF PASS, and the top (S35, run T11M) is
-SIGNOFF OPEN on one pin over the 0.32 ns slew limit at SS
-(``wire10137/A``, 0.3256 ns, the input of a repeater about 172 um from
-its BUFx16f driver), listed in ``signoff/pending``. Every other check of
-the top passed, setup +42.5 ps and hold +6.1 ps at FF among them.
-Flat timing from the hand-off's netlists, SPEF and standalone SDCs misses
-hold at FF by 0.5 ps in the func and bist modes (``scan_in[1]`` into
-``u_tile_west_far``; setup +15.3 ps and hold +9.6 ps at SS pass,
-``runs/flat_timing_t11m.txt``), also listed in ``signoff/pending``.
+No miss is open. In the sign-offs of release 1.4 (``make signoff`` on
+commit 658ffc6) the tile (S36, run P15H), the propagation partition (S37,
+run P13H) and the top (S38, run T11N) reach SIGNOFF PASS, the top with
+setup +21.1 ps, hold +6.0 ps at FF and no pin over the slew limit. Flat
+timing from the hand-off's netlists, SPEF and standalone SDCs passes:
+setup +4.4 ps at SS, hold +3.3 ps at FF inside a tile and +4.5 ps at FF
+across a partition boundary (``runs/flat_timing_t11n.txt``).
+``signoff/pending`` is empty.

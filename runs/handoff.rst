@@ -1,5 +1,5 @@
 .. ============================================================================
-.. handoff.rst : hand-off views of release 1.0 (P15E, P13F, T9) and of T6
+.. handoff.rst : hand-off views of releases 1.0 to 1.4 and of T6
 .. ============================================================================
 
 ====================
@@ -165,3 +165,44 @@ own flat timing (``runs/flat_timing_t10m.txt``).
    handoff-flat-timing PASS: setup +15.3 ps at SS; hold +10.1 ps at SS and +2.5 ps
                        at FF (func, bist; shift +24.8 and +2.5 ps)
    ==================  ==============================================================
+
+===================================
+Hand-off of release 1.4 (run T11N)
+===================================
+
+``make handoff`` ran on the fresh clone of commit 658ffc6 that the release
+run had used, with the machine's build folder, after that run, on the
+final databases of the tile P15H, the propagation partition P13H and the
+top T11N and on the sign-off outputs of S36, S37 and S38. It ended after
+612 s with exit 0: every hand-off check passed, and flat timing from
+exactly the delivered files passed with the figures of the release run's
+own flat timing (``runs/flat_timing_t11n.txt``). Verdict lines:
+``runs/handoff_t11n.txt``.
+
+.. table:: Hand-off checks of release 1.4
+
+   ==================  ==============================================================
+   Target              Verdict line
+   ==================  ==============================================================
+   handoff-gds         5 partition instances merged, 41 SRAMs (empty abstract cell)
+   handoff-abstracts   tile 2,505 pins, insertion 407.7/308.0/249.6 ps (SS/TT/FF);
+                       propagation 3,154 pins, insertion 318.1/239.5/194.0 ps
+   handoff-bist-map    41 macros agree with the interface specification (sessions
+                       of 11, 11, 10 and 9 macros)
+   handoff-scan        tile 8 chains of 830 to 834; propagation 8 chains of 856 to
+                       858; top 44 chains of 307 to 858
+   handoff-netlist     every level's sign-off netlist equals its final netlist (the
+                       target's comparison, which stops the make on a difference)
+   handoff-sdc         9 files (3 levels x func, shift, bist) with their clocks and
+                       plain commands
+   handoff-flat-timing PASS: setup +4.4 ps at SS; hold +10.1 ps at SS and +3.3 ps
+                       at FF (func, bist; shift +20.7 and +4.5 ps)
+   ==================  ==============================================================
+
+``make handoff-bad`` on the same clone then ended after 156 s with exit 0:
+each check failed on its bad input (the SDC check on a file that sources
+the sign-off helper and on one without ``fabric_clk``, the SDC writer on
+a port name that matches nothing, the GDS check on a stream without four
+SRAMs and on an unmerged stream, the abstracts, the BIST macro map and the
+scan chain description on their altered copies), and the unmerged stream
+merged again passed the GDS check (``runs/handoff_bad_t11n.txt``).

@@ -35,18 +35,18 @@ dbc_top,bench_bist_cycles,10283
 dbc_top,bench_frame_cycles,137760
 dbc_top,bench_lanes,2
 dbc_top,bench_matrix_cycles,131090
-dbc_top,cell_area_um2,2934.65
+dbc_top,cell_area_um2,2953.69
 dbc_top,core_area_um2,224075
 dbc_top,die_area_um2,229341
 dbc_top,excepted_endpoints,1292
 dbc_top,exceptions,12
 dbc_top,full_frame_cycles,137760
-dbc_top,hold_slack_ns,0.006053
+dbc_top,hold_slack_ns,0.006029
 dbc_top,matrix_lane_cycles,262180
 dbc_top,max_delays_ns,1
 dbc_top,period_ns,1
-dbc_top,power_mw,303.101
-dbc_top,setup_slack_ns,0.04245
+dbc_top,power_mw,303.113
+dbc_top,setup_slack_ns,0.021059
 dbc_top,synth_cells,11620
 dbc_top,timed_endpoints,35544
-dbc_top,wire_length_um,495256
+dbc_top,wire_length_um,495117
