@@ -159,7 +159,11 @@ Weaknesses that stay:
 - in T11N the level's steps 3 and 4 (`eco_3_pins.tcl`, `eco_4_judge.tcl`)
   and the final report ran by the same commands as `make` on the results
   of steps 0 to 2 of a first start that stopped in step 3; a whole
-  `make eco-dbc_top` from step 0 was not repeated;
+  `make eco-dbc_top` from step 0 was not repeated: two tries in a copy of
+  the build folder under another path were stopped when the stamp laid
+  the top out anew, since the partitions' GDS streamed there holds the
+  same structures in another order (`scripts/stage_stamp.py` compares the
+  stream's bytes);
 - the partitions were rebuilt in release 1.3 with the figures of P15H and
   P13H, but their earlier databases were gone, so no bit-for-bit
   comparison was made.
